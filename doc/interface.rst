@@ -1,0 +1,165 @@
+Molasse-EVM interface
+=====================
+
+This document gives everything that can be seen at the ports of
+``molasse_evm``: the ports, the APB registers, the stream packets and the
+outcome wherever two requests meet on one register, memory word or resource.
+You can verify the block from it together with the data path in the
+specification.
+
+Ports
+-----
+
+================================ ===== ======== ===================================================
+Port                             Dir   Clock    Description
+================================ ===== ======== ===================================================
+``lck0`` .. ``lck3``             in             lane clocks, 15.36 MHz
+``laneN_iq[31:0]``               in    lckN     I in bits 31:16, Q in bits 15:0
+``laneN_valid``                  in    lckN     the word holds a sample
+``laneN_frame_start``            in    lckN     the word is the first sample of a radio frame
+``core_clk``                     in             core clock, 76.8 MHz
+``axis_tdata[31:0]``             out   core_clk stream data
+``axis_tvalid``                  out   core_clk stream word valid
+``axis_tlast``                   out   core_clk last word of a packet
+``axis_tready``                  in    core_clk sink accepts the word
+``pclk``                         in             APB clock, 50 MHz
+``apb_psel``, ``apb_penable``    in    pclk     APB3 select and enable
+``apb_pwrite``                   in    pclk     write access
+``apb_paddr[11:0]``              in    pclk     byte address; bits 1:0 are ignored
+``apb_pwdata[31:0]``             in    pclk     write data
+``apb_prdata[31:0]``             out   pclk     read data, valid with ``apb_pready``
+``apb_pready``                   out   pclk     access ends
+``apb_pslverr``                  out   pclk     access failed
+``rst_core_n``                   in    async    core reset, active low
+``rst_lane0_n`` .. ``rst_lane3_n`` in  async    lane resets, active low
+``rst_apb_n``                    in    async    APB reset, active low
+``scan_en``                      in    test     scan shift enable, 0 in functional mode
+``test_mode``                    in    test     test mode, 0 in functional mode
+``scan_in[15:0]``                in    test     scan chain inputs
+``scan_out[15:0]``               out   test     scan chain outputs
+================================ ===== ======== ===================================================
+
+Lane interface
+--------------
+
+A lane word is sampled on every rising edge of its lane clock while its reset
+is high. The lane has no back-pressure. A word with ``valid`` low keeps its
+place in time and is processed as a zero sample. ``frame_start`` marks the
+first word of a radio frame. It must appear in the same sample period on all
+four lanes, apart from the lane-to-lane skew, which may be up to six samples.
+
+APB access
+----------
+
+Each access is an APB3 transfer with wait states. The access crosses to the
+core register file by a request/acknowledge handshake through two-flop
+synchronizers, as in The Design of MCU's Communication Interface, section II.D.
+``apb_pready`` rises when the acknowledge returns, typically 8 to 12 ``pclk``
+cycles after the access phase begins. While the core is in reset, every access
+ends in its first access-phase cycle with ``apb_pslverr`` set and
+``apb_prdata`` zero, and a write has no effect.
+
+An access to an address that no register decodes ends with ``apb_pslverr``
+set and ``apb_prdata`` zero. A write to a read-only register is ignored
+without an error.
+
+Registers
+---------
+
+============ ================= ==== ============== =============================================
+Offset       Name              Type Reset          Description
+============ ================= ==== ============== =============================================
+0x000        ``ID``            RO   0x4D45_0100    block identifier and version
+0x004        ``CONTROL``       RW   0x0000_0000    bit 0 ``enable``, bit 1 ``leak_adapt``,
+                                                   bit 2 ``timing_track``
+0x008        ``STATUS``        W1C  0x0000_0000    sticky events and live state, below
+0x00C        ``NCO_FREQ``      RW   0x0000_0000    mixer frequency word, carrier at
+                                                   ``NCO_FREQ / 2^32 x 15.36 MHz``
+0x010        ``REPETITION``    RW   0x0000_0401    bits 6:0 ``count`` (R), bits 11:8
+                                                   ``LEAK_SHIFT``
+0x014        ``PILOT_PATTERN`` RW   0x0000_0000    bits 15:0, two sign bits per pilot
+0x018        ``GAIN_INIT``     RW   0x4000_0000    initial gain, real part in bits 31:16
+0x01C        ``TIMING``        RO   0x0000_0000    byte N is branch N's timing offset ``t``
+0x020        ``DROP_COUNT``    RO   0x0000_0000    bits 15:0, packets dropped, saturating
+0x024        ``INVALID_COUNT`` RO   0x0000_0000    bits 15:0, samples with ``valid`` low,
+                                                   saturating
+0x400-0x7FC  ``LEAK_MEMORY``   RW   undefined      word ``(offset - 0x400) / 4`` of the leakage
+                                                   memory
+============ ================= ==== ============== =============================================
+
+``STATUS`` bits:
+
+==== ================ ==== ===================================================
+Bit  Name             Type Meaning
+==== ================ ==== ===================================================
+3:0  ``overflow``     W1C  lane N's buffer was full when a word arrived
+4    ``mismatch``     W1C  frame start appeared in some words of a group
+5    ``underflow``    W1C  an aligned lane was reset or ran empty while another
+                           held more than 8 words
+6    ``lost``         W1C  alignment was lost
+8    ``aligned``      RO   the deskew is aligned
+15:12 ``lane_reset``  RO   lane N's side is in reset
+==== ================ ==== ===================================================
+
+The leakage memory holds, for branch ``b`` and subcarrier ``sc``, the leakage
+``L`` at word ``16 b + sc`` (real part in bits 31:16) and its limits at word
+``64 + 16 b + sc`` (real limit in bits 30:16, imaginary limit in bits 14:0).
+The other words are free.
+
+Configuration is written while ``CONTROL.enable`` is clear. A register that
+changes while the block runs takes effect at its next use, and the results of
+the subframe in progress are undefined.
+
+Meeting requests
+~~~~~~~~~~~~~~~~
+
+* A write to ``STATUS`` and an event in the same cycle: the event wins, so the
+  bit stays set.
+* An APB access to ``LEAK_MEMORY`` and the tracker: the tracker owns the memory
+  while it works on a branch-symbol. The APB access is served in the first
+  cycle in which the tracker is idle, so it never falls between the tracker's
+  read and write of a word. The tracker's next read sees the APB write.
+* Two APB accesses never overlap. A second one waits until the first has
+  returned its acknowledge and the handshake is idle.
+
+Output stream
+-------------
+
+The stream carries packets. Each starts with a header word and ends with
+``axis_tlast``. ``axis_tdata`` and ``axis_tlast`` hold while ``axis_tvalid`` is
+set and ``axis_tready`` is low. ``axis_tvalid`` is low while the core is in
+reset.
+
+Header fields:
+
+======= =============================================================
+Bits    Field
+======= =============================================================
+31:28   type: 1 symbol, 2 EVM, 3 alignment acquired, 4 alignment lost
+27:26   branch (types 1 and 2)
+25:20   repetition index ``r`` (types 1 and 2)
+19:16   symbol index ``l`` (types 1 and 2; 13 for EVM)
+15:0    sequence number, counting every packet offered, sent or dropped
+======= =============================================================
+
+========== ====== ===========================================================
+Type       Length Words after the header
+========== ====== ===========================================================
+symbol     13     12 points ``{Z_re, Z_im}``, subcarriers 0 to 11
+EVM        5      ``err[47:32]``, ``err[31:0]``, ``ref[47:32]``, ``ref[31:0]``
+acquired   2      timestamp of the alignment
+lost       2      timestamp of the loss
+========== ====== ===========================================================
+
+The timestamp counts core cycles. It is zero in the first cycle after the
+synchronized core reset is released and wraps at 2^32. For an acquired packet
+it is the cycle in which branch 3 of the start group is in the mixer's input
+register. For a lost packet it is the cycle in which ``align_lost`` pulses.
+
+Packets pass through a 32-word output FIFO. When a header arrives and the FIFO
+has fewer free words than the packet's length, the whole packet is dropped and
+``DROP_COUNT`` is incremented. The sequence number still advances, so the
+gap shows in the stream. An event packet waits until the packet being written
+has ended, and goes ahead of a packet that arrives in the same cycle.
+The symbol packet of branch ``b``, symbol 13, is directly followed by branch
+``b``'s EVM packet.

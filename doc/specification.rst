@@ -1,0 +1,315 @@
+Molasse-EVM specification
+=========================
+
+Molasse-EVM (``molasse_evm``) measures the error vector magnitude (EVM) of an
+NB-IoT carrier that sits inside or beside a 10 MHz LTE host carrier, on the
+four transmit branches of a radio unit. Each branch arrives on its own
+observation-receiver lane at 15.36 Msps. The block deskews the four lanes into
+the 76.8 MHz core clock, moves the NB-IoT carrier to DC, decimates by eight to
+1.92 Msps, filters to the 180 kHz PRB, transforms each OFDM symbol with a
+128-point FFT, tracks gain, phase and timing on the narrowband pilots, combines
+repetitions, subtracts host leakage and scores every resource element.
+Equalized constellation points and EVM sums leave on a 32-bit AXI4-Stream.
+Configuration and status use 32-bit APB3.
+
+The ports, registers and packets are specified in the interface document.
+This document gives the data path as the reference model computes it, bit for
+bit, and the behaviour of clocks and resets.
+
+Data path
+---------
+
+Every arithmetic step below is exact. Values are two's complement integers.
+``x >>> n`` is an arithmetic right shift (rounding toward minus infinity).
+``sat16(x)`` clamps to -32768..32767. Where a register width is stated, wider
+results wrap modulo that width.
+
+Lane samples
+~~~~~~~~~~~~
+
+A lane word carries I in bits 31:16 and Q in bits 15:0, each a signed 16-bit
+number. A lane cycle with ``valid`` low still occupies its place in time. The
+deskew passes it on as I = Q = 0 and counts it in ``INVALID_COUNT``.
+
+The deskew issues an aligned group as four samples in consecutive core cycles,
+branch 0 to 3, each with ``sample_start`` set when the group is the first one
+after an alignment. The first group after an alignment is a frame-start group
+on all four lanes. Every unit downstream restarts on ``sample_start``: it
+clears its state for that branch and sets its sample count to zero, as
+stated below. Samples issued before an alignment never reach the mixer.
+
+The group count ``g`` counts groups since the last start group (``g = 0`` for
+the start group).
+
+Mixer
+~~~~~
+
+The phase of group ``g`` is ``phase = (g x NCO_FREQ) mod 2^32``. All four
+samples of a group use the same phase. The rotation is by minus that angle,
+which moves a carrier at ``+NCO_FREQ / 2^32 x 15.36 MHz`` to DC.
+
+The CORDIC uses ``p = phase[31:14]`` (18 bits, unit 2^-18 turn):
+
+1. Quadrant step, with ``q = p[17:16]`` and I, Q sign-extended to 21 bits and
+   shifted left by 2: q = 0 gives ``(x, y) = (I, Q)``; q = 1 gives ``(Q, -I)``;
+   q = 2 gives ``(-I, -Q)``; q = 3 gives ``(-Q, I)``.
+2. ``z = p[15:0]`` as a signed 20-bit number (0 to 65535).
+3. For ``i = 0 .. 15``: if ``z >= 0`` then ``x' = x + (y >>> i)``,
+   ``y' = y - (x >>> i)``, ``z' = z - CORDIC_ANGLE[i]``; otherwise
+   ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``, ``z' = z + CORDIC_ANGLE[i]``.
+   ``x`` and ``y`` are 21 bits, ``z`` 20 bits.
+4. The outputs are ``x >>> 3`` and ``y >>> 3`` as signed 18-bit numbers. The
+   CORDIC gain of about 1.647 is not removed.
+
+``CORDIC_ANGLE[i] = round(atan(2^-i) / (2 pi) x 2^18)``.
+
+Decimator
+~~~~~~~~~
+
+A third-order CIC decimator by eight, with one state per branch. Registers are
+27 bits and wrap. For each input sample ``u`` of a branch, all right-hand
+sides taking the values before the update::
+
+    i3 = i3 + i2
+    i2 = i2 + i1
+    i1 = i1 + u
+
+The sample count of the branch runs 0 to 7. When the sample with count 7 has
+been taken, ``v = i3`` (the value just written) goes through three combs at the
+decimated rate, each with a delay of one decimated sample::
+
+    c1 = v  - v_prev
+    c2 = c1 - c1_prev
+    c3 = c2 - c2_prev
+
+The output is ``c3[25:10]`` (16 bits). On a start sample the integrators, the
+comb delays and the count of that branch are cleared first, and the sample
+is then taken as count 0. One decimated output per branch follows every eight
+groups, so the decimator delivers four outputs, branches 0 to 3, in four
+consecutive cycles every 40 core cycles on average.
+
+Channel filter
+~~~~~~~~~~~~~~
+
+A symmetric real FIR of ``FILTER_TAPS`` (32) taps, applied to I and Q alike.
+With ``x[m]`` the newest decimated sample of the branch::
+
+    acc = sum over n = 0 .. 15 of FILTER_COEF[n] x (x[m-n] + x[m-31+n])
+    out = sat16(acc >>> 15)
+
+Samples from before the branch's start sample count as zero. The taps come
+from ``model/tables.py`` (Kaiser-windowed sinc, DC gain 1, taps in
+``evm_tables_pkg``). Each output keeps the start flag of its input.
+
+FFT and symbol timing
+~~~~~~~~~~~~~~~~~~~~~
+
+Decimated samples of a branch are numbered ``n = 0, 1, ...`` from its start
+sample. A subframe is 1,920 samples and holds 14 symbols, 7 in each slot of
+960. Within a slot, symbol ``s = 0 .. 6`` begins at ``0`` for ``s = 0`` and at
+``138 + 137 (s - 1)`` otherwise. Its cyclic prefix is 10 samples for ``s = 0``
+and 9 otherwise. Symbol ``l = 0 .. 13`` of subframe ``f`` therefore has its
+useful part at ``u = 1920 f + 960 (l div 7) + start(s) + cp(s)``.
+
+Each branch has a timing offset ``t`` (-8 to +8, zero after a start). The FFT
+window of branch ``b`` takes samples ``u + t .. u + t + 127``. Window sample
+``m`` is first rotated by -7.5 kHz, restarting at each window::
+
+    w[m] = rot(x[u + t + m], m)
+
+where ``rot(a, e)`` multiplies by ``e^(-j 2 pi e / 256)``::
+
+    re = sat16((a_re x ROTATION_RE[e] - a_im x ROTATION_IM[e]) >>> 15)
+    im = sat16((a_re x ROTATION_IM[e] + a_im x ROTATION_RE[e]) >>> 15)
+
+with ``ROTATION_RE[e] = round(32767 cos(2 pi e / 256))`` and
+``ROTATION_IM[e] = round(-32767 sin(2 pi e / 256))``. For ``e = 0`` the value
+passes unchanged. This places the 12 subcarriers, which lie at odd multiples
+of 7.5 kHz around the carrier, exactly on bins -6 to +5.
+
+The transform is a 128-point decimation-in-frequency FFT, done in place: three
+radix-4 passes (sub-transform lengths ``L`` = 128, 32, 8) and one radix-2 pass.
+In a radix-4 pass with quarter span ``S = L / 4``, for each block base ``B``
+(a multiple of ``L``) and ``j = 0 .. S-1``, the four words at
+``B + j + k S`` (``k = 0 .. 3``) become::
+
+    a = x0 + x2     b = x0 - x2
+    c = x1 + x3     d = x1 - x3
+    y0 = a + c
+    y1 = (b_re + d_im) + j (b_im - d_re)
+    y2 = a - c
+    y3 = (b_re - d_im) + j (b_im + d_re)
+
+Each ``y_k`` is shifted (``>>> 2`` on both parts, which always fits 16 bits)
+and then multiplied, ``y_k = rot(y_k, 2 e_k)`` with
+``e_k = (k j 128 / L) mod 128``, again passing unchanged for ``e_k = 0``. In the
+radix-2 pass the pairs at ``B, B + 1`` become ``(x0 + x1) >>> 1`` and
+``(x0 - x1) >>> 1``. After the four passes the word at position ``pos`` holds
+bin ``k`` where ``pos`` is ``k`` with its base-4, 4, 4, 2 digits reversed (the
+reference model gives the table).
+
+Subcarrier ``sc = 0 .. 11`` is bin ``(sc - 6) mod 128``, and the engine hands
+them to the tracker in that order, branch 0 to 3 for each symbol.
+
+Tracker and equalizer
+~~~~~~~~~~~~~~~~~~~~~
+
+The tracker counts subframes ``f`` from the start. The repetition index is
+``r = f mod R`` with ``R = REPETITION.count`` (0 counts as 1). Every branch has a
+complex gain ``G`` (16-bit parts, ``GAIN_INIT`` after a start), two EVM sums
+``err`` and ``ref`` (48 bits), and a slope sum ``S`` (complex, 40-bit parts).
+
+The pilots are in symbols 5, 6, 12 and 13: subcarriers 0 and 6 in symbols 5 and
+12, subcarriers 3 and 9 in symbols 6 and 13. They are numbered ``j = 0 .. 7`` in
+that order (symbol 5 subcarrier 0 is ``j = 0``, symbol 13 subcarrier 9 is
+``j = 7``). Pilot ``j`` has the value ``P = s_re + j s_im``, where
+``PILOT_PATTERN`` bit ``2j`` set makes ``s_re = -1`` (else +1) and bit ``2j+1``
+set makes ``s_im = -1``.
+
+For each branch-symbol the tracker treats subcarriers 0 to 11 in order. For
+subcarrier ``sc`` with bin ``X``:
+
+1. Leakage. ``L`` is the leakage memory word ``16 b + sc`` (L_re in bits 31:16).
+   ``Y = (sat16(X_re - L_re), sat16(X_im - L_im))``.
+2. Combining. ``A`` is the accumulator of (``b``, ``l``, ``sc``), each part 32 bits.
+   For ``r = 0``, ``A = Y``; otherwise ``A = A + Y``.
+3. Scaling. ``C = sat16(A >>> s)`` per part, with ``s = ceil(log2(r + 1))``.
+4. Equalization with the gain held before this symbol::
+
+       Z_re = sat16((C_re G_re + C_im G_im) >>> 15)
+       Z_im = sat16((C_im G_re - C_re G_im) >>> 15)
+
+5. Decision. ``d_re = +1`` if ``Z_re >= 0``, else -1, and likewise ``d_im``.
+   ``a = min((G_re^2 + G_im^2) >>> 16, 32767)``. The ideal point is
+   ``(d_re a, d_im a)``.
+6. EVM sums. ``e = Z - (d_re a, d_im a)``; ``err += e_re^2 + e_im^2`` and
+   ``ref += 2 a^2``.
+7. Leakage adaptation, when ``CONTROL.leak_adapt`` is set. The expected value is
+   ``E = ((G_re d_re - G_im d_im) >>> 1, (G_re d_im + G_im d_re) >>> 1)``,
+   and the error is ``D = C - E``. With the limit word ``64 + 16 b + sc``
+   (``lim_re`` in bits 30:16, ``lim_im`` in bits 14:0)::
+
+       L_re = clamp(L_re + (D_re >>> LEAK_SHIFT), -lim_re, lim_re)
+
+   and likewise for the imaginary part. The new ``L`` is written back before the
+   next subcarrier is read.
+
+After subcarrier 11, in a pilot symbol:
+
+8. Gain. ``Q_j = C_j conj(P_j)`` for the symbol's two pilots (exact, no shift).
+   ``G = (sat16((Q_a_re + Q_b_re) >>> 1), sat16((Q_a_im + Q_b_im) >>> 1))``.
+   The new gain applies from the next branch-symbol of this branch.
+9. Slope. ``S += Q_b conj(Q_a)``, where ``Q_a`` is the lower subcarrier.
+   ``S`` is cleared after symbols 6 and 13.
+10. Timing, after symbols 6 and 13 when ``CONTROL.timing_track`` is set. If
+    ``S_re > 0`` and ``-S_im > (S_re >>> 2)`` the window moves one sample later
+    (``t + 1``); if ``S_re > 0`` and ``S_im > (S_re >>> 2)`` it moves one sample
+    earlier (``t - 1``). ``t`` stays within -8 to +8. A step decided in slot
+    ``k`` (counting slots from the start) applies from the first symbol of slot
+    ``k + 2``.
+
+Each branch-symbol yields a symbol packet of 12 points ``(Z_re, Z_im)``. After
+symbol 13 the branch also yields an EVM packet with ``err`` and ``ref``, which
+are then cleared. The host computes ``EVM = sqrt(err / ref)``.
+
+Alignment loss
+~~~~~~~~~~~~~~
+
+When the deskew loses alignment, it pulses ``align_lost`` and stops issuing
+samples. The FFT engine drops every symbol whose readout has not begun and
+takes no input until the next start sample. A branch-symbol that the tracker
+has begun is finished and its packet is sent. After the next start, every
+count begins again at zero, so ``r = 0`` overwrites the accumulators and the
+interrupted subframe yields no EVM packet.
+
+Throughput
+~~~~~~~~~~
+
+Each lane delivers one sample per lane clock, so the core receives four
+samples every five cycles. Each branch yields one decimated sample every 40
+core cycles, and the filter owes one output every 10 cycles. A slot of 960
+samples holds one 138-sample and six 137-sample symbols, so one branch-symbol
+is due every 1,371.4 core cycles on average (38,400 cycles a slot divided by
+28 branch-symbols).
+
+Lane crossing and deskew
+------------------------
+
+Elastic buffers
+~~~~~~~~~~~~~~~
+
+Each lane has a 16-entry buffer of 34-bit words (``frame_start``, ``valid``,
+I/Q), written on every lane clock while the lane is out of reset and the buffer
+is not full. The write and read pointers are 5-bit Gray counts. Each crosses to
+the other side through a ``sync_2ff`` per bit. A write that finds the buffer
+full, judged from the synchronized read pointer, is dropped and reported as an
+overflow to the core.
+
+Pointers never jump. Each changes by at most one bit per clock. A reset of one
+side leaves both pointers as they are. The level of that reset crosses to the
+other side through a ``sync_2ff``. While the lane side is in reset, the core side
+steps its read pointer one word a cycle up to the synchronized write pointer,
+and the deskew drops what it reads. Both pointers are cleared, synchronously,
+only while both sides are in reset.
+
+Deskew
+~~~~~~
+
+While ``CONTROL.enable`` is clear, the deskew discards every word that arrives.
+When it is set, the deskew searches: each lane drops words from its head until
+the head word carries ``frame_start``, and holds it there. A lane that holds more
+than 8 words while any other lane has no frame-start word at its head drops its
+own frame-start word and searches on. When all four heads carry
+``frame_start``, the lanes are aligned. From then on one group is issued whenever
+all four buffers hold a word, one lane per cycle in lane order.
+
+Once aligned, ``frame_start`` must be set in all four words of a group or in
+none. A mismatch, an overflow, a lane reset or a lane that holds more than 8
+words while another holds none ends the alignment. The deskew then sets the
+matching sticky status bit, pulses ``align_lost`` and searches again.
+
+Deskew latency is counted from the lane clock edge that writes the latest
+lane's frame-start word to the core clock edge that loads the last of the four
+aligned samples into the mixer's input register (the deskew's output
+register). It is at most 8 core cycles: up to 2 cycles to the first
+synchronizer stage, 1 to the second, 1 to load lane 0 and 3 more for lanes 1
+to 3.
+
+Clocks and resets
+-----------------
+
+========== ===================== ============================================
+Clock      Frequency             Contents
+========== ===================== ============================================
+core_clk   76.8 MHz              everything not listed below, and all eight
+                                 SRAM macros
+lck0-lck3  15.36 MHz             write side of lane N's buffer
+pclk       50 MHz                APB3 slave front end
+========== ===================== ============================================
+
+The lane clocks are frequency-locked to ``core_clk`` (exactly 1:5) with unknown
+phase, so every pair of domains is treated as asynchronous.
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-flop ``reset_sync`` of its domain. While ``test_mode`` is set, the
+synchronizer is bypassed. Every reset must be held low for at least 8 lane
+clock periods (521 ns), which covers every synchronizer, pipeline and
+handshake that it clears.
+
+=============== ===================================================================
+Reset           Effect when asserted alone
+=============== ===================================================================
+rst_core_n      Clears the core: deskew, data path, tracker, output stream and
+                register file (configuration returns to its reset values). The
+                lane buffers' read pointers hold. The lane sides go on writing
+                until their buffers are full. APB accesses end at once with
+                ``apb_pslverr``. AXI4-Stream shows ``axis_tvalid`` low.
+rst_laneN_n     Stops lane N's writes; its write pointer holds. The core drains
+                lane N's buffer, and an aligned deskew loses alignment.
+rst_apb_n       Clears the APB front end. An access in progress ends without a
+                response. A write that had already reached the core completes,
+                otherwise it is lost; the order is free. A new access waits
+                until the previous handshake has returned to idle.
+=============== ===================================================================
+
+With all resets asserted together, the lane buffers' pointers are cleared.
