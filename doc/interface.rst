@@ -75,8 +75,8 @@ Offset       Name              Type Reset          Description
 0x008        ``STATUS``        W1C  0x0000_0000    sticky events and live state, below
 0x00C        ``NCO_FREQ``      RW   0x0000_0000    mixer frequency word, carrier at
                                                    ``NCO_FREQ / 2^32 x 15.36 MHz``
-0x010        ``REPETITION``    RW   0x0000_0401    bits 6:0 ``count`` (R), bits 11:8
-                                                   ``LEAK_SHIFT``
+0x010        ``REPETITION``    RW   0x000F_0401    bits 6:0 ``count`` (R), bits 11:8
+                                                   ``LEAK_SHIFT``, bits 19:16 ``eq_shift``
 0x014        ``PILOT_PATTERN`` RW   0x0000_0000    bits 15:0, two sign bits per pilot
 0x018        ``GAIN_INIT``     RW   0x4000_0000    initial gain, real part in bits 31:16
 0x01C        ``TIMING``        RO   0x0000_0000    byte N is branch N's timing offset ``t``

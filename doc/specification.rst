@@ -68,11 +68,11 @@ Decimator
 
 A third-order CIC decimator by eight, with one state per branch. Registers are
 27 bits and wrap. For each input sample ``u`` of a branch, all right-hand
-sides taking the values before the update::
+sides taking the values just written::
 
-    i3 = i3 + i2
-    i2 = i2 + i1
     i1 = i1 + u
+    i2 = i2 + i1
+    i3 = i3 + i2
 
 The sample count of the branch runs 0 to 7. When the sample with count 7 has
 been taken, ``v = i3`` (the value just written) goes through three combs at the
@@ -98,8 +98,16 @@ With ``x[m]`` the newest decimated sample of the branch::
     out = sat16(acc >>> 15)
 
 Samples from before the branch's start sample count as zero. The taps come
-from ``model/tables.py`` (Kaiser-windowed sinc, DC gain 1, taps in
-``evm_tables_pkg``). Each output keeps the start flag of its input.
+from ``model/tables.py`` (Kaiser-windowed sinc with beta 5, passband edge
+90 kHz, stopband edge 250 kHz, DC gain 1, taps in ``evm_tables_pkg``). Each
+output keeps the start flag of its input.
+
+The stopband edge trades rejection against the length of the impulse
+response. Every tap more than 9 samples from the centre reaches past the
+cyclic prefix and adds intersymbol interference, which a single gain per
+branch cannot remove. With the edge at 180 kHz the in-band test case measured
+7.5 % EVM, and with 250 kHz 4.5 %, where the case's own noise and
+unadapted leakage set the floor.
 
 FFT and symbol timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -112,10 +120,13 @@ and 9 otherwise. Symbol ``l = 0 .. 13`` of subframe ``f`` therefore has its
 useful part at ``u = 1920 f + 960 (l div 7) + start(s) + cp(s)``.
 
 Each branch has a timing offset ``t`` (-8 to +8, zero after a start). The FFT
-window of branch ``b`` takes samples ``u + t .. u + t + 127``. Window sample
+window of branch ``b`` takes samples ``u + D + t .. u + D + t + 127``, where
+``D = FILTER_TAPS / 2`` (16) covers the delay of the decimator and the filter
+(16.06 samples together), so that ``t = 0`` meets a signal with no delay of
+its own. Window sample
 ``m`` is first rotated by -7.5 kHz, restarting at each window::
 
-    w[m] = rot(x[u + t + m], m)
+    w[m] = rot(x[u + D + t + m], m)
 
 where ``rot(a, e)`` multiplies by ``e^(-j 2 pi e / 256)``::
 
@@ -174,13 +185,14 @@ subcarrier ``sc`` with bin ``X``:
 2. Combining. ``A`` is the accumulator of (``b``, ``l``, ``sc``), each part 32 bits.
    For ``r = 0``, ``A = Y``; otherwise ``A = A + Y``.
 3. Scaling. ``C = sat16(A >>> s)`` per part, with ``s = ceil(log2(r + 1))``.
-4. Equalization with the gain held before this symbol::
+4. Equalization with the gain held before this symbol, and with
+   ``k = REPETITION.eq_shift``::
 
-       Z_re = sat16((C_re G_re + C_im G_im) >>> 15)
-       Z_im = sat16((C_im G_re - C_re G_im) >>> 15)
+       Z_re = sat16((C_re G_re + C_im G_im) >>> k)
+       Z_im = sat16((C_im G_re - C_re G_im) >>> k)
 
 5. Decision. ``d_re = +1`` if ``Z_re >= 0``, else -1, and likewise ``d_im``.
-   ``a = min((G_re^2 + G_im^2) >>> 16, 32767)``. The ideal point is
+   ``a = min((G_re^2 + G_im^2) >>> (k + 1), 32767)``. The ideal point is
    ``(d_re a, d_im a)``.
 6. EVM sums. ``e = Z - (d_re a, d_im a)``; ``err += e_re^2 + e_im^2`` and
    ``ref += 2 a^2``.
@@ -204,13 +216,18 @@ After subcarrier 11, in a pilot symbol:
 10. Timing, after symbols 6 and 13 when ``CONTROL.timing_track`` is set. If
     ``S_re > 0`` and ``-S_im > (S_re >>> 2)`` the window moves one sample later
     (``t + 1``); if ``S_re > 0`` and ``S_im > (S_re >>> 2)`` it moves one sample
-    earlier (``t - 1``). ``t`` stays within -8 to +8. A step decided in slot
-    ``k`` (counting slots from the start) applies from the first symbol of slot
-    ``k + 2``.
+    earlier (``t - 1``). A step decided in slot ``n`` (counting slots from
+    the start) applies from the first symbol of slot ``n + 2``, and ``t`` is
+    clamped to -8..+8 when it is applied.
 
 Each branch-symbol yields a symbol packet of 12 points ``(Z_re, Z_im)``. After
 symbol 13 the branch also yields an EVM packet with ``err`` and ``ref``, which
 are then cleared. The host computes ``EVM = sqrt(err / ref)``.
+
+The gain ``G`` is about twice the subcarrier amplitude ``A`` at the FFT
+output, so the points come out near ``A^2 / 2^(k-1)``. Choose ``k`` to put them
+near 10,000, which keeps ``a`` well inside 16 bits (``k = 3`` for
+``A = 200``).
 
 Alignment loss
 ~~~~~~~~~~~~~~

@@ -6,22 +6,22 @@ package evm_tables_pkg;
   localparam int FILTER_TAPS = 32;
 
   localparam logic signed [15:0] FILTER_COEF [0:15] = '{
-    16'sd13,
-    16'sd6,
-    -16'sd28,
-    -16'sd99,
-    -16'sd202,
-    -16'sd312,
-    -16'sd380,
-    -16'sd343,
-    -16'sd137,
-    16'sd284,
-    16'sd927,
-    16'sd1748,
-    16'sd2653,
-    16'sd3512,
-    16'sd4186,
-    16'sd4556
+    16'sd18,
+    16'sd50,
+    16'sd85,
+    16'sd90,
+    16'sd25,
+    -16'sd134,
+    -16'sd368,
+    -16'sd597,
+    -16'sd688,
+    -16'sd488,
+    16'sd116,
+    16'sd1142,
+    16'sd2474,
+    16'sd3878,
+    16'sd5054,
+    16'sd5725
   };
 
   localparam logic signed [19:0] CORDIC_ANGLE [0:15] = '{

@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it and worked concrete cases through it. A
+second reading of the plan added cases S1 to S4. Each row gives the failing
+case, its severity, the fix that the specification now carries and the test or
+run that covers it. A covering entry names a run only once that run exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the FFT datapath south of its buffers only port 0 is reachable.
+       Radix-2 on one port takes 1,792 cycles a branch, more than the 5,840
+       cycles in which a buffer is refilled, so symbols are overwritten or the
+       output rate drops.
+     - serious
+     - Three radix-4 passes and one radix-2 pass on port 0 (about 1,024 cycles
+       a branch), readout on port 1 to the tracker on the north side.
+     - Workload run, ``FIGURE symbol_cycles`` (limit 1,372); assertion in
+       ``fft_engine`` that no buffer is filled while its transform or readout
+       is pending.
+   * - R2
+     - At 32 taps at least 14 of 32 reads per output come from port 1, whose
+       data leaves the FIR macros on the north face, while the filter logic is
+       south. About 64 bits cross a 60 um gap every cycle.
+     - moderate
+     - Port 1 capture registers north of the FIR macros, one more pipeline
+       stage, 100 um between the FIR macros, and the signals of each gap
+       counted against its tracks.
+     - Global route of the first placement: overflow in the middle-row gaps.
+   * - R3
+     - Deskew aligned once and never checked again. A dropped ``valid``, a
+       lapped pointer, a spurious or late frame start, or a frame-start word
+       lost in a lane reset locked the lanes to the wrong words, unreported.
+     - serious
+     - Every lane cycle is written with ``valid`` as a 34th bit. Overflow is
+       flagged on the lane side. Frame start is checked in every group, and a
+       mismatch, overflow or underflow sets a sticky bit and restarts the search.
+     - Bench runs with a dropped ``valid``, a late and a spurious frame start,
+       and a lane reset in mid-traffic, checked against the status bits and the
+       realignment.
+   * - R4
+     - While ``rst_core_n`` is held, an APB access waits for an acknowledge that
+       never comes. A core reset in mid-handshake replays the access after
+       release.
+     - serious
+     - Core reset level synchronized into ``pclk``, every access during it ends
+       with ``apb_pslverr``. The core takes a request only after seeing it low
+       since its reset. Held address and data are off the asynchronous reset.
+     - Bench: APB read and write during a core reset, core and APB resets in
+       each cycle of a handshake, an access in the first cycle after each reset.
+   * - R5
+     - A lane reset cleared a live write pointer in one step, and its level
+       could cross a cycle after the pointer, so the core saw 27 words, issued
+       stale data and rotated the branch order.
+     - moderate
+     - Pointers never jump. A one-sided reset leaves them as they are, the reader
+       drains up to the synchronized write pointer, and pointers clear only
+       while both sides are in reset.
+     - Assertion in ``lane_buffer`` that each pointer changes at most one bit
+       per clock; bench resets of each lane and of the core alone in mid-traffic.
+   * - R6
+     - In ``shift`` the six clocks are timed together and the scan flop's D hold
+       check ignores ``scan_en``. Gray bits and handshake data miss hold by 0.6
+       to 1.5 ns against the longer core tree, and hold buffers would then break
+       the 1.0 ns spread and the 6.5 ns bound.
+     - serious
+     - One crossing file read by both modes, with the reason that no chain
+       crosses a domain and D is never captured while ``scan_en`` is 1.
+     - Sign-off timing of ``shift`` at the fast corner; the Gray-bus script at
+       ss and ff.
+   * - R7
+     - The SRAM address, mask and select pins carry a 0.04 ns transition limit
+       that a buf_16 misses by about 6 ps at ss, and the north row had no
+       channels for the west-face pins.
+     - moderate
+     - A dedicated buf_16 at each such pin inside the SRAM wrapper, kept from
+       the resizer; a 60 um channel west of every macro; a pin that still misses
+       is listed under ``[[timing.macro_pin]]`` with its measured transition.
+     - ``signoff run --early`` and the electrical items of sign-off timing at ss.
+   * - R8
+     - The size table summed to 44,000 cells and the filter length moves the
+       count by only about 100 cells a tap, so 40,000 could not be reached.
+     - moderate
+     - Size table re-estimated per unit, slope stated, and the estimate
+       corrected rather than the design padded or cut.
+     - First synthesis: cells per unit against the table.
+   * - R9
+     - The core tree's farthest sinks are about 3 mm from the clock pin. The
+       estimate of 3.0 to 3.4 ns at ss leaves little of the 3.5 ns cap.
+     - moderate
+     - Trial clock tree on the first placement, root and trunk placed per the
+       plan.
+     - Trial tree of the first placement, insertion and skew per clock at ss.
+   * - S1
+     - With the carrier at DC, the 12 subcarriers lie at odd multiples of
+       7.5 kHz, halfway between FFT bins, so each splits between two bins. A
+       continuous 7.5 kHz offset in the mixer flips sign between repetitions.
+     - serious
+     - The carrier stays at DC through the filter. Each FFT window is rotated by
+       -7.5 kHz with the phase restarting at the window's first sample.
+     - Reference model stimulus built on the LTE grid, so the NB-IoT subcarriers
+       sit at half-subcarrier offsets; the model's in-band EVM; bit-exact bench.
+   * - S2
+     - Loss of alignment was not passed downstream. The decimator phase, FFT fill
+       and repetition sums were left in an undefined state.
+     - serious
+     - ``sample_start`` on the first group after each alignment restarts every
+       unit. On loss the FFT drops symbols not yet read out, and the next start
+       overwrites the repetition sums.
+     - Bench runs with a lane reset and a spurious frame start, checking the
+       type 4 packet and the output after realignment.
+   * - S3
+     - Scan capture with all six clock ports on one test clock races across the
+       domains, because a crossing's new value can reach a flop of another
+       domain before that flop's clock edge.
+     - serious
+     - Capture pulses one domain's clock at a time while the others are held
+       (integration notes).
+     - Not yet run: a capture simulation per domain is planned with the scan
+       flush script.
+   * - S4
+     - At six samples of skew plus most of a sample of phase and uneven pointer
+       delays, the earliest lane can hold 8 words before the latest lane's
+       frame start is seen, and the "more than 7 words" rule dropped it every
+       frame.
+     - serious
+     - A held frame-start word is dropped only above 8 words, which the
+       16-entry buffer allows.
+     - Bench run at six samples plus nearly one sample of phase. Random pointer
+       delays at the synchronizers cannot be made in RTL simulation and remain
+       open.

@@ -1,0 +1,73 @@
+Integration notes
+=================
+
+``molasse_evm`` is a flat hard block with eight SRAM macros, signal routing on
+met1 to met4 and its power grid on met4 and met5. These notes tell you what
+the chip around it must provide.
+
+Clocks
+------
+
+Drive ``core_clk`` from the monitor's clock generator and each ``lckN`` from
+the deserializer that recovers lane N. The lane clocks must be
+frequency-locked to ``core_clk`` at exactly one fifth of its rate, because
+the block accepts four lane samples every five core cycles with no
+back-pressure. Their phase is free. ``pclk`` is asynchronous to all of them.
+
+The lane ports are timed against the lane clock at the block's pin. Inside
+the block the lane clock trees are limited to 3.0 ns of insertion delay, so
+that the deserializer's 4 ns hold window holds at the pin.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+inside the block through a two-flop synchronizer. Hold every reset low for at
+least 521 ns (8 lane clock periods) with its clocks running. To clear the lane
+buffers' pointers, assert all resets together for that time, which is what a
+power-on reset must do. The effect of each reset alone is given in the
+specification.
+
+Configuration
+-------------
+
+Write the configuration registers and the leakage memory while
+``CONTROL.enable`` is clear, then set ``enable``. The block then searches for
+frame start on all four lanes, aligns them, and sends an alignment-acquired
+packet on the stream. Results follow about two symbols later.
+
+Test modes
+----------
+
+``scan_en`` and ``test_mode`` must be 0 in functional operation. With
+``test_mode`` set, the reset synchronizers are bypassed so that the tester
+controls reset directly.
+
+Scan shift runs at 20 MHz with all six clock ports driven from the chip's test
+clock. The 16 chains each stay within one clock domain (11 on ``core_clk``, one
+on each lane clock, one on ``pclk``), so shift is safe with the clocks in
+phase.
+
+Capture must pulse one domain's clock port at a time while the other five are
+held. With every clock port on one test clock, a crossing's new value can
+reach a flop of another domain before that flop's own clock edge arrives, so
+a simultaneous capture would give results that vary with process and voltage.
+Pattern generation must therefore treat each domain as a separate capture
+clock.
+
+Views and constraints
+---------------------
+
+================== ==========================================================
+View               Content
+================== ==========================================================
+GDS                layout, macros included
+LEF                abstract with pins and met1 to met4 obstructions
+Liberty            timing model per corner (ss, tt, ff)
+Netlist            final Verilog netlist with scan
+SPEF               extracted parasitics per corner
+SDC                ``constraints/func.sdc`` and ``constraints/shift.sdc``
+================== ==========================================================
+
+The SRAM macros have a typical Liberty view only, so every figure that rests
+on their timing at ss or ff is an estimate.
