@@ -68,11 +68,11 @@ Decimator
 
 A third-order CIC decimator by eight, with one state per branch. Registers are
 27 bits and wrap. For each input sample ``u`` of a branch, all right-hand
-sides taking the values just written::
+sides taking the values before the update::
 
-    i1 = i1 + u
-    i2 = i2 + i1
     i3 = i3 + i2
+    i2 = i2 + i1
+    i1 = i1 + u
 
 The sample count of the branch runs 0 to 7. When the sample with count 7 has
 been taken, ``v = i3`` (the value just written) goes through three combs at the
@@ -105,9 +105,10 @@ output keeps the start flag of its input.
 The stopband edge trades rejection against the length of the impulse
 response. Every tap more than 9 samples from the centre reaches past the
 cyclic prefix and adds intersymbol interference, which a single gain per
-branch cannot remove. With the edge at 180 kHz the in-band test case measured
-7.5 % EVM, and with 250 kHz 4.5 %, where the case's own noise and
-unadapted leakage set the floor.
+branch cannot remove. With the edge at 180 kHz the reference model measured
+7.8 to 8.0 % EVM on the in-band test case, and with 250 kHz 5.2 to 5.4 %.
+With the edge at 400 kHz it was still 3.6 to 4.2 %, which is the floor that
+the case's own noise and unadapted leakage set.
 
 FFT and symbol timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -122,7 +123,7 @@ useful part at ``u = 1920 f + 960 (l div 7) + start(s) + cp(s)``.
 Each branch has a timing offset ``t`` (-8 to +8, zero after a start). The FFT
 window of branch ``b`` takes samples ``u + D + t .. u + D + t + 127``, where
 ``D = FILTER_TAPS / 2`` (16) covers the delay of the decimator and the filter
-(16.06 samples together), so that ``t = 0`` meets a signal with no delay of
+(16.19 samples together), so that ``t = 0`` meets a signal with no delay of
 its own. Window sample
 ``m`` is first rotated by -7.5 kHz, restarting at each window::
 

@@ -30,7 +30,7 @@ LAST_USEFUL_START = model.SUBFRAME_SAMPLES + model.symbol_start(1)
 LANE_SAMPLES = model.DECIMATION * (LAST_USEFUL_START + model.WINDOW_DELAY + 8 + model.FFT_POINTS) + 64
 
 # The in-band case keeps its host leakage unadapted and adds noise, which
-# with the filter's response beyond the cyclic prefix leaves about 4.5 %.
+# with the filter's response beyond the cyclic prefix leaves about 5.4 %.
 EVM_LIMIT = 0.06
 
 CASES = {

@@ -140,9 +140,9 @@ def decimator(samples):
         parts = []
         for part in range(2):
             i1, i2, i3 = integrator[part]
-            i1 = wrap(i1 + sample[part], 27)
-            i2 = wrap(i2 + i1, 27)
             i3 = wrap(i3 + i2, 27)
+            i2 = wrap(i2 + i1, 27)
+            i1 = wrap(i1 + sample[part], 27)
             integrator[part] = [i1, i2, i3]
             if count % DECIMATION == DECIMATION - 1:
                 v_prev, c1_prev, c2_prev = comb[part]
