@@ -107,7 +107,7 @@ response. Every tap more than 9 samples from the centre reaches past the
 cyclic prefix and adds intersymbol interference, which a single gain per
 branch cannot remove. With the edge at 180 kHz the reference model measured
 7.8 to 8.0 % EVM on the in-band test case, and with 250 kHz 5.2 to 5.4 %.
-With the edge at 400 kHz it was still 3.6 to 4.2 %, which is the floor that
+With the edge at 400 kHz it was still 4.5 to 5.1 %, which is the floor that
 the case's own noise and unadapted leakage set.
 
 FFT and symbol timing
