@@ -91,6 +91,7 @@ module molasse_evm (
   logic [31:0] cfg_nco_freq;
   logic [6:0]  cfg_repetitions;
   logic [3:0]  cfg_leak_shift;
+  logic [3:0]  cfg_eq_shift;
   logic [15:0] cfg_pilot_pattern;
   logic [31:0] cfg_gain_init;
   logic [3:0]  lane_overflow;
@@ -386,6 +387,7 @@ module molasse_evm (
     .timing_track (cfg_timing_track),
     .repetitions  (cfg_repetitions),
     .leak_shift   (cfg_leak_shift),
+    .eq_shift     (cfg_eq_shift),
     .pilot_pattern(cfg_pilot_pattern),
     .gain_init    (cfg_gain_init),
     .align_lost   (align_lost),
@@ -517,6 +519,7 @@ module molasse_evm (
     .cfg_nco_freq    (cfg_nco_freq),
     .cfg_repetitions (cfg_repetitions),
     .cfg_leak_shift  (cfg_leak_shift),
+    .cfg_eq_shift    (cfg_eq_shift),
     .cfg_pilot_pattern(cfg_pilot_pattern),
     .cfg_gain_init   (cfg_gain_init),
     .lane_overflow   (lane_overflow),

@@ -1,0 +1,86 @@
+# Molasse-EVM build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD   := build/flow
+THREADS := 8
+export TMPDIR ?= /tmp
+export TERM ?= dumb
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+COMMON   := flow/config.tcl flow/common.tcl
+SDC      := constraints/func.sdc constraints/crossings.sdc
+SRAMS    := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+KIT      := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef $(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)
+
+.PHONY: all kit synth floorplan pdn place cts groute check-floorplan early clean FORCE
+
+all: groute
+
+kit: $(KIT)
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+groute: $(BUILD)/6_groute.odb
+
+# Each stage depends on a stamp that holds the hash of its inputs. The stamp
+# is rewritten only when that hash changes, so a stage is redone when the
+# content of an input changes and not when only its date does.
+$(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports:
+	mkdir -p $@
+
+define stamp
+$(BUILD)/stamps/$(1).hash: $(2) FORCE | $(BUILD)/stamps
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "make: inputs of $(1) changed"; fi
+endef
+
+$(eval $(call stamp,kit,flow/kit.tcl flow/config.tcl))
+$(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/config.tcl))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(KIT) flow/floorplan.tcl flow/scan.tcl $(COMMON) $(SDC)))
+$(eval $(call stamp,pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(COMMON) $(SDC)))
+$(eval $(call stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
+$(eval $(call stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
+$(eval $(call stamp,groute,$(BUILD)/5_cts.odb flow/groute.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
+
+$(KIT) &: $(BUILD)/stamps/kit.hash
+	tclsh flow/kit.tcl
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth.hash | $(BUILD)/logs $(BUILD)/reports
+	SYNTH_NETLIST=$@ REPORT_DIR=$(BUILD)/reports yosys -c flow/synth.tcl 2>&1 | tee $(BUILD)/logs/1_synth.log > /dev/null
+	@cat $(BUILD)/reports/synth_units.rpt
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan.hash | $(BUILD)/logs
+	SYNTH_NETLIST=$(BUILD)/1_synth.v STAGE_ODB=$@ $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
+
+$(BUILD)/3_pdn.odb: $(BUILD)/stamps/pdn.hash | $(BUILD)/logs
+	PREVIOUS_ODB=$(BUILD)/2_floorplan.odb STAGE_ODB=$@ $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/3_pdn.log
+
+$(BUILD)/4_place.odb: $(BUILD)/stamps/place.hash | $(BUILD)/logs
+	PREVIOUS_ODB=$(BUILD)/3_pdn.odb STAGE_ODB=$@ $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/4_place.log
+	STAGE_ODB=$@ $(OPENROAD) flow/check_stage.tcl 2>&1 | tee -a $(BUILD)/logs/4_place.log
+
+$(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.hash | $(BUILD)/logs $(BUILD)/reports
+	PREVIOUS_ODB=$(BUILD)/4_place.odb STAGE_ODB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/5_cts.log
+	STAGE_ODB=$@ $(OPENROAD) flow/check_stage.tcl 2>&1 | tee -a $(BUILD)/logs/5_cts.log
+
+$(BUILD)/6_groute.odb: $(BUILD)/stamps/groute.hash | $(BUILD)/logs $(BUILD)/reports
+	PREVIOUS_ODB=$(BUILD)/5_cts.odb STAGE_ODB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/6_groute.log
+	STAGE_ODB=$@ $(OPENROAD) flow/check_stage.tcl 2>&1 | tee -a $(BUILD)/logs/6_groute.log
+
+# Checks on the placed database
+check-floorplan: $(BUILD)/4_place.odb
+	FLOORPLAN_ODB=$(BUILD)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+early: $(BUILD)/4_place.odb
+	signoff run signoff/molasse_evm.toml --early $(BUILD)/4_place.odb
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,130 @@
+# Molasse-EVM flow procedures
+
+proc read_libraries {} {
+  define_corners slow fast
+  read_liberty -corner slow $::lib_slow
+  read_liberty -corner fast $::lib_fast
+  foreach sram $::srams {
+    read_liberty -corner slow $::kit_copy_dir/${sram}_TT_1p8V_25C.lib
+    read_liberty -corner fast $::kit_copy_dir/${sram}_TT_1p8V_25C.lib
+  }
+}
+
+proc set_flow_options {} {
+  set_dont_use $::dont_use_cells
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Stop on any warning while reading constraints, such as a name that
+# matches nothing
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set text [utl::teeStringEnd]
+  if {[regexp {WARNING STA-\d+} $text]} {
+    error "flow: $sdc gave warnings"
+  }
+}
+
+proc load_stage {odb} {
+  read_db $odb
+  read_libraries
+  set_flow_options
+  read_constraints constraints/func.sdc
+  free_scan_enable
+}
+
+# Time scan_en as a live input in the flow, so that the resizer buffers its
+# net and repairs hold on shift paths. Sign-off holds it by case analysis in
+# each mode.
+proc free_scan_enable {} {
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  set_input_delay -clock core_clk 0.0 $scan_enable
+
+  # Bound scan_en by the test period instead of the core period. The tester
+  # changes it on the 50 ns test clock with 40% of the period as its port
+  # budget, which leaves 30 ns to every scan flop and clock gate.
+  set_max_delay 30.0 -from $scan_enable
+}
+
+proc save_stage {odb} {
+  write_db $odb
+  puts "flow: wrote $odb"
+}
+
+# Stop on a supply pin that no global connection reaches
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "flow: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        }
+      }
+    }
+  }
+  if {$open} {
+    error "flow: $open supply pins unconnected"
+  }
+}
+
+# Stop on an unconstrained endpoint, an unclocked register or a loop
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set text [utl::teeStringEnd]
+  if {[string trim $text] ne ""} {
+    error "flow: check_setup is not clean"
+  }
+  puts "flow: every endpoint is constrained"
+}
+
+# Stop on a macro outside the core, off the grid, turned or overlapping another
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "flow: macro $name is not fixed"
+    }
+    if {[$inst getOrient] ne "R0"} {
+      error "flow: macro $name is [$inst getOrient], not R0"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "flow: macro $name leaves the core"
+    }
+    if {[$box xMin] % 5 || [$box yMin] % 5} {
+      error "flow: macro $name is off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        error "flow: macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  puts "flow: [expr {[llength $boxes] / 2}] macros are legal"
+}
+
+# Find an instance by its plain name; the netlist reader keeps the escapes
+# of the generate-block brackets
+proc find_instance {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "flow: no instance $name"
+  }
+  return $inst
+}

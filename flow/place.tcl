@@ -1,0 +1,90 @@
+# Molasse-EVM placement
+
+source flow/config.tcl
+source flow/common.tcl
+source flow/scan.tcl
+load_stage $::env(PREVIOUS_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Global placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -density $place_density
+
+# Give every constant input its own tie cell beside it
+repair_tie_fanout [lindex $tie_cell 0]/[lindex $tie_cell 1]
+repair_tie_fanout [lindex $tie_cell 0]/[lindex $tie_cell 2]
+
+# Move each SRAM pin driver next to the pin that it drives, on the face where
+# the pin lies, and legalize it there
+set drivers {}
+foreach inst [$block getInsts] {
+  if {![string match *.u_pin* [$inst getName]]
+      || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__buf_16"} continue
+  set net [[$inst findITerm X] getNet]
+  set pin ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] ne "" && [[[$iterm getInst] getMaster] isBlock]} {
+      set pin $iterm
+    }
+  }
+  if {$pin eq ""} {
+    error "place: [$inst getName] drives no SRAM pin"
+  }
+  set macro [[$pin getInst] getBBox]
+  set pin_box [$pin getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {[$pin_box xMin] <= [$macro xMin]} {
+    set x [expr {[$macro xMin] - $halo - $width}]
+    set y [expr {$pin_y - $height / 2}]
+  } elseif {[$pin_box xMax] >= [$macro xMax]} {
+    set x [expr {[$macro xMax] + $halo}]
+    set y [expr {$pin_y - $height / 2}]
+  } elseif {[$pin_box yMin] <= [$macro yMin]} {
+    set x [expr {$pin_x - $width / 2}]
+    set y [expr {[$macro yMin] - $halo - $height}]
+  } else {
+    set x [expr {$pin_x - $width / 2}]
+    set y [expr {[$macro yMax] + $halo}]
+  }
+  $inst setLocation $x $y
+  lappend drivers $inst
+}
+puts "place: [llength $drivers] SRAM pin drivers moved to their pins"
+detailed_placement
+foreach inst $drivers {
+  $inst setPlacementStatus FIRM
+}
+
+# Stitch the scan chains by location
+stitch_scan_chains
+
+# Repair slew, capacitance and fanout. The pin drivers are marked dont_touch
+# only afterwards, because the resizer refuses to buffer a net whose load is
+# dont_touch (RSZ-3006), and their inputs come from far away.
+estimate_parasitics -placement
+repair_design
+foreach inst $drivers {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__buf_16"} {
+    error "place: repair_design changed [$inst getName] to [[$inst getMaster] getName]"
+  }
+  $inst setDoNotTouch 1
+}
+detailed_placement
+global_connect
+check_placement
+check_macros
+check_supplies
+
+# Report
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+
+save_stage $::env(STAGE_ODB)

@@ -1,0 +1,233 @@
+// NCO and CORDIC mixer
+
+module nco_mixer
+  import evm_tables_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [31:0] freq_word,
+  input  logic        in_valid,
+  input  logic [1:0]  in_branch,
+  input  logic [15:0] in_i,
+  input  logic [15:0] in_q,
+  input  logic        in_start,
+  output logic        out_valid,
+  output logic [1:0]  out_branch,
+  output logic [17:0] out_i,
+  output logic [17:0] out_q,
+  output logic        out_start
+);
+
+  localparam int ITERATIONS = 16;
+  localparam int XY_BITS = 20;
+
+  // Size the angle register of each stage from the range that z can reach
+  // there. After the first iteration z lies in -32768..32767, and each later
+  // iteration maps -low..high to -max(a, low - a)..max(high - a, a - 1).
+  function automatic int angle_bits(int iteration);
+    int low;
+    int high;
+    int width;
+    low = 32768;
+    high = 32767;
+    for (int step = 1; step < iteration; step++) begin
+      int angle;
+      angle = int'(CORDIC_ANGLE[step]);
+      low = (angle > low - angle) ? angle : low - angle;
+      high = (high - angle > angle - 1) ? high - angle : angle - 1;
+    end
+    width = 1;
+    while (low > (1 << (width - 1)) || high > (1 << (width - 1)) - 1) begin
+      width++;
+    end
+    return width;
+  endfunction
+
+  // Phase of the group
+  logic        group_first;
+  logic [31:0] group_phase;
+  logic [31:0] next_phase;
+  logic [31:0] sample_phase;
+  logic        phase_clk;
+
+  assign group_first = in_valid && in_branch == 2'd0;
+
+  always_comb begin
+    if (!group_first) begin
+      sample_phase = group_phase;
+    end else if (in_start) begin
+      sample_phase = 32'd0;
+    end else begin
+      sample_phase = next_phase;
+    end
+  end
+
+  clock_gate u_phase_gate (
+    .clk      (clk),
+    .enable   (group_first),
+    .scan_en  (scan_en),
+    .gated_clk(phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    group_phase <= sample_phase;
+  end
+
+  // Add the frequency word in two halves. The next group's first sample
+  // comes at least four cycles after the phase loads, and the sum is
+  // ready after two.
+  logic [16:0] phase_low_sum;
+  logic [15:0] phase_high_sum;
+
+  always_ff @(posedge clk) begin
+    phase_low_sum <= {1'b0, group_phase[15:0]} + {1'b0, freq_word[15:0]};
+    phase_high_sum <= group_phase[31:16] + freq_word[31:16] + {15'd0, phase_low_sum[16]};
+  end
+
+  assign next_phase = {phase_high_sum, phase_low_sum[15:0]};
+
+  // Fold the quadrant step into the first iteration. The angle left after
+  // the quadrant step is never negative, so the first iteration always
+  // turns the same way and only the four sums below can result.
+  logic [1:0]         quadrant;
+  logic signed [17:0] sum;
+  logic signed [17:0] difference;
+  logic signed [17:0] negated_sum;
+  logic signed [17:0] negated_difference;
+  logic signed [17:0] first_x;
+  logic signed [17:0] first_y;
+
+  assign quadrant = sample_phase[31:30];
+  assign sum = 18'(signed'(in_i)) + 18'(signed'(in_q));
+  assign difference = 18'(signed'(in_q)) - 18'(signed'(in_i));
+  assign negated_sum = -18'(signed'(in_i)) - 18'(signed'(in_q));
+  assign negated_difference = 18'(signed'(in_i)) - 18'(signed'(in_q));
+
+  always_comb begin
+    case (quadrant)
+      2'd0: begin
+        first_x = sum;
+        first_y = difference;
+      end
+      2'd1: begin
+        first_x = difference;
+        first_y = negated_sum;
+      end
+      2'd2: begin
+        first_x = negated_sum;
+        first_y = negated_difference;
+      end
+      default: begin
+        first_x = negated_difference;
+        first_y = sum;
+      end
+    endcase
+  end
+
+  // Register the first iteration
+  logic                     stage_valid [1:ITERATIONS];
+  logic [1:0]               stage_branch [1:ITERATIONS];
+  logic                     stage_start [1:ITERATIONS];
+  logic signed [XY_BITS-1:0] stage_x [1:ITERATIONS];
+  logic signed [XY_BITS-1:0] stage_y [1:ITERATIONS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid[1] <= 1'b0;
+      stage_branch[1] <= 2'd0;
+      stage_start[1] <= 1'b0;
+    end else begin
+      stage_valid[1] <= in_valid;
+      stage_branch[1] <= in_branch;
+      stage_start[1] <= in_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_x[1] <= {first_x, 2'b00};
+    stage_y[1] <= {first_y, 2'b00};
+  end
+
+  // The width of 20 bits holds every x and y, because the input is at most
+  // 2^17 times sqrt(2) in magnitude and the CORDIC gain is below 1.65.
+  for (genvar iteration = 1; iteration < ITERATIONS; iteration++) begin : g_iteration
+    localparam int Z_BITS = angle_bits(iteration);
+    localparam int NEXT_Z_BITS = angle_bits(iteration + 1);
+
+    logic signed [Z_BITS-1:0] z;
+    logic                     turn_positive;
+    logic signed [XY_BITS-1:0] x_shifted;
+    logic signed [XY_BITS-1:0] y_shifted;
+    logic signed [XY_BITS-1:0] next_x;
+    logic signed [XY_BITS-1:0] next_y;
+
+    // Take the angle of the previous stage
+    if (iteration == 1) begin : g_first_angle
+      always_ff @(posedge clk) begin
+        z <= {~sample_phase[29], sample_phase[28:14]};
+      end
+    end else begin : g_later_angle
+      always_ff @(posedge clk) begin
+        z <= g_iteration[iteration - 1].g_angle_step.next_z;
+      end
+    end
+
+    // Rotate toward zero angle
+    assign turn_positive = !z[Z_BITS-1];
+    assign x_shifted = stage_x[iteration] >>> iteration;
+    assign y_shifted = stage_y[iteration] >>> iteration;
+
+    always_comb begin
+      if (turn_positive) begin
+        next_x = stage_x[iteration] + y_shifted;
+        next_y = stage_y[iteration] - x_shifted;
+      end else begin
+        next_x = stage_x[iteration] - y_shifted;
+        next_y = stage_y[iteration] + x_shifted;
+      end
+    end
+
+    // Step the angle, which the last iteration no longer needs
+    if (iteration < ITERATIONS - 1) begin : g_angle_step
+      logic signed [NEXT_Z_BITS-1:0] next_z;
+      logic signed [Z_BITS:0]        wide_angle;
+
+      assign wide_angle = (Z_BITS + 1)'(CORDIC_ANGLE[iteration]);
+
+      always_comb begin
+        if (turn_positive) begin
+          next_z = NEXT_Z_BITS'(z - wide_angle);
+        end else begin
+          next_z = NEXT_Z_BITS'(z + wide_angle);
+        end
+      end
+    end
+
+    // Pass the sample on
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_valid[iteration + 1] <= 1'b0;
+        stage_branch[iteration + 1] <= 2'd0;
+        stage_start[iteration + 1] <= 1'b0;
+      end else begin
+        stage_valid[iteration + 1] <= stage_valid[iteration];
+        stage_branch[iteration + 1] <= stage_branch[iteration];
+        stage_start[iteration + 1] <= stage_start[iteration];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      stage_x[iteration + 1] <= next_x;
+      stage_y[iteration + 1] <= next_y;
+    end
+  end
+
+  // Drop the three low bits
+  assign out_valid = stage_valid[ITERATIONS];
+  assign out_branch = stage_branch[ITERATIONS];
+  assign out_start = stage_start[ITERATIONS];
+  assign out_i = 18'(stage_x[ITERATIONS] >>> 3);
+  assign out_q = 18'(stage_y[ITERATIONS] >>> 3);
+
+endmodule
