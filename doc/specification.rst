@@ -281,6 +281,10 @@ own frame-start word and searches on. When all four heads carry
 ``frame_start``, the lanes are aligned. From then on one group is issued whenever
 all four buffers hold a word, one lane per cycle in lane order.
 
+Clearing ``CONTROL.enable`` while aligned also ends the alignment. It pulses
+``align_lost``, so that every unit flushes and a lost packet is sent, but sets
+no sticky status bit.
+
 Once aligned, ``frame_start`` must be set in all four words of a group or in
 none. A mismatch, an overflow, a lane reset or a lane that holds more than 8
 words while another holds none ends the alignment. The deskew then sets the
@@ -331,3 +335,88 @@ rst_apb_n       Clears the APB front end. An access in progress ends without a
 =============== ===================================================================
 
 With all resets asserted together, the lane buffers' pointers are cleared.
+
+Floorplan
+---------
+
+The block is a rectangle with the wide side south, in the ratio 1.6:1. Its
+starting utilization, counted as standard cells plus macros over the core
+area, is 46 %. The first synthesis gave 509,958 um2 of cells after the scan
+swap, and the macros take 1,994,830 um2 (three 479.78 x 397.5 um and five
+683.1 x 416.54 um), so the core is about 2,952 x 1,825 um. The north edge sits
+about 0.8 um above a multiple of 6.9 um, which lets the SRAM pins route.
+
+================================ ==================================================
+Band, south to north             Contents
+================================ ==================================================
+South band, about 610 um         lane buffers and deskew at the lane pins, mixer and
+                                 decimator above them, filter logic below
+                                 ``u_fir_line_*``, FFT datapath below ``u_fft_buf*``,
+                                 stream output at the south-east, APB and register
+                                 file at the west
+Middle macro row                 ``u_fir_line_a``, ``u_fir_line_b``, ``u_fft_buf0``,
+                                 ``u_fft_buf1``, west to east, R0
+North channel, about 380 um      ``tracker_eq``, the FIR port 1 capture registers
+North macro row                  ``u_leak_coef``, ``u_re_acc0`` to ``u_re_acc2``, flush
+                                 with the north edge, R0
+================================ ==================================================
+
+Each macro has its port 0 clock, select and most address pins on its west
+face, so every macro has a channel of at least 60 um on its west side, and the
+two FIR macros stand 100 um apart. Port 1 read data leaves on the north face,
+so the dual-port macros sit in the middle row with logic on both sides. The
+macros block met1 to met4, so the gaps of the middle row are the only
+passages between the south band and the north channel.
+
+The lane pins follow the deserializer's order, which interleaves the lanes bit
+by bit: ``lane0_iq[0]``, ``lane1_iq[0]``, ``lane2_iq[0]``, ``lane3_iq[0]``,
+``lane0_iq[1]`` and so on for bits 0 to 15, then the four ``valid``, the four
+lane clocks and the four ``frame_start``, each in lane order, then bits 16 to
+31. The group is about 640 um wide at a 4.6 um pitch and centred on the south
+edge. ``core_clk`` enters beside it and the AXI4-Stream pins lie east of it.
+APB, resets and test pins are on the west edge.
+
+Signals route on met1 to met4. The power grid uses met4 vertical and met5
+horizontal straps. The met5 straps cross the macros and join their rings, and
+the supplies are fed at the ends of the met5 straps on the east and west
+edges. Static IR drop must stay within 3 % of the supply per rail with 5 mW
+per macro.
+
+Clock trees and scan
+--------------------
+
+``core_clk`` enters beside the lane group and climbs a trunk through the
+middle-row gaps to sinks up to about 3 mm away. Its tree must keep insertion
+delay within 3.5 ns and skew within 0.6 ns at ss. The SRAM clock pins are
+balanced with the core registers, because the SRAM read leaves only the second
+half of the cycle. Each lane tree spans only the lane group, within 3.0 ns of
+insertion and 0.5 ns of skew, so that the deserializer's 4 ns hold window
+holds at the pins. The ``pclk`` tree serves the west side, within 4.0 ns.
+
+Full scan uses 16 chains, each within one clock domain: 11 on ``core_clk``,
+one on each lane clock and one on ``pclk``. The flow stitches them by location
+after placement. No chain ends on a synchronizer's first stage. Registers that
+load under an enable are gated by ``clock_gate`` cells, whose test enable is
+``scan_en``.
+
+Size
+----
+
+================================ =========== ==============================
+Part                             Plan        First synthesis (run r003)
+================================ =========== ==============================
+Lane buffers and deskew          4,000       5,081
+NCO and CORDIC mixer             6,000       5,184
+CIC decimator                    3,000       3,880
+Channel filter at 32 taps        5,000       7,720
+FFT engine                       8,000       9,140
+Tracker and equalizer            9,000       8,843
+Stream output, APB and CSR       5,000       3,763
+SRAM pin drivers                 none        218
+Total                            40,000      43,831
+================================ =========== ==============================
+
+``FILTER_TAPS`` moves the count by about 100 cells a tap up to 36 taps, the
+most that the filter's schedule of 8 read cycles and 1 write cycle serves.
+The first count is within 10 % of the plan at 32 taps, so the filter stays at
+32 taps and the estimate of the filter and the FFT is corrected instead.

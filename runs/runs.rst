@@ -1,0 +1,65 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack figures are at ss
+(1.60 V, 100 C) with the specification's uncertainty and 5% derates. The SRAM
+macros have a typical view only, so every timing figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r001 model
+     - 4eb9b70
+     - reference model on the three test cases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r001_model_evm.rst``
+   * - r002 bench
+     - 1189c65
+     - RTL testbench, 10 runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r002_first_bench.rst``
+   * - r003 place
+     - 1189c65
+     - global placement, repair_design, no repair_timing
+     - 43,831
+     - -14.17
+     - -5,275
+     - +0.12
+     - n/a
+     - n/a
+     - 47.4 % of 5.39 mm2
+     - ``r003_first_placement.rst``
+   * - r004 groute
+     - 1189c65
+     - trial clock tree and global route
+     - 43,831
+     - -25.1
+     - n/a
+     - -5.3
+     - 178
+     - n/a
+     - n/a
+     - ``r003_first_placement.rst``
