@@ -137,7 +137,7 @@ Bits    Field
 ======= =============================================================
 31:28   type: 1 symbol, 2 EVM, 3 alignment acquired, 4 alignment lost
 27:26   branch (types 1 and 2)
-25:20   repetition index ``r`` (types 1 and 2)
+25:20   repetition index ``r`` modulo 64 (types 1 and 2)
 19:16   symbol index ``l`` (types 1 and 2; 13 for EVM)
 15:0    sequence number, counting every packet offered, sent or dropped
 ======= =============================================================
@@ -159,7 +159,10 @@ register. For a lost packet it is the cycle in which ``align_lost`` pulses.
 Packets pass through a 32-word output FIFO. When a header arrives and the FIFO
 has fewer free words than the packet's length, the whole packet is dropped and
 ``DROP_COUNT`` is incremented. The sequence number still advances, so the
-gap shows in the stream. An event packet waits until the packet being written
-has ended, and goes ahead of a packet that arrives in the same cycle.
+gap shows in the stream. Event packets follow the same rule and also count
+in ``DROP_COUNT``. An event packet waits until the packet being written has
+ended, and goes ahead of a packet whose header arrives in the same cycle or
+is held but not yet written. Up to three events can wait, which covers a
+loss, an acquisition and a second loss within one packet time.
 The symbol packet of branch ``b``, symbol 13, is directly followed by branch
 ``b``'s EVM packet.

@@ -403,7 +403,7 @@ Size
 ----
 
 ================================ =========== ==============================
-Part                             Plan        First synthesis (run r003)
+Part                             Estimate    First synthesis (run r003)
 ================================ =========== ==============================
 Lane buffers and deskew          4,000       5,081
 NCO and CORDIC mixer             6,000       5,184
@@ -418,5 +418,5 @@ Total                            40,000      43,831
 
 ``FILTER_TAPS`` moves the count by about 100 cells a tap up to 36 taps, the
 most that the filter's schedule of 8 read cycles and 1 write cycle serves.
-The first count is within 10 % of the plan at 32 taps, so the filter stays at
+The first count is within 10 % of the estimate at 32 taps, so the filter stays at
 32 taps and the estimate of the filter and the FFT is corrected instead.

@@ -33,54 +33,67 @@ module stream_out (
   end
 
   // Queue alignment events; the head slot is 0
-  logic [1:0]       event_valid;
-  logic [1:0]       event_lost;
-  logic [1:0][31:0] event_stamp;
-  logic             event_push;
-  logic             event_pop;
-  logic             event_to_head;
-  logic             event_to_tail;
+  // Three slots are enough. An acquisition takes a fresh frame-start word on
+  // every lane, which conforming lanes carry once per radio frame, so within
+  // one packet at most a loss, an acquisition and a second loss can arrive.
+  localparam int EVENT_SLOTS = 3;
 
-  assign event_push    = align_acquired || align_lost;
-  assign event_to_head = event_push && (event_pop ? !event_valid[1] : !event_valid[0]);
-  assign event_to_tail = event_push && (event_pop ? event_valid[1] : event_valid[0] && !event_valid[1]);
+  logic [EVENT_SLOTS-1:0]       event_valid;
+  logic [EVENT_SLOTS-1:0]       event_lost;
+  logic [EVENT_SLOTS-1:0][31:0] event_stamp;
+  logic [EVENT_SLOTS-1:0]       event_shifted;
+  logic [EVENT_SLOTS-1:0]       event_take;
+  logic                         event_push;
+  logic                         event_pop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      event_valid <= 2'b00;
-      event_lost  <= 2'b00;
-    end else begin
-      if (event_pop) begin
-        event_valid[0] <= event_valid[1];
-        event_lost[0]  <= event_lost[1];
-        event_valid[1] <= 1'b0;
-      end
-      if (event_to_head) begin
-        event_valid[0] <= 1'b1;
-        event_lost[0]  <= align_lost;
-      end
-      if (event_to_tail) begin
-        event_valid[1] <= 1'b1;
-        event_lost[1]  <= align_lost;
+  assign event_push = align_acquired || align_lost;
+
+  for (genvar slot = 0; slot < EVENT_SLOTS; slot++) begin : g_event
+    logic        next_valid;
+    logic        next_lost;
+    logic [31:0] next_stamp;
+
+    // Find the slot that a new event fills after this cycle's pop
+    if (slot == EVENT_SLOTS - 1) begin : g_last
+      assign next_valid = 1'b0;
+      assign next_lost  = 1'b0;
+      assign next_stamp = timestamp;
+    end else begin : g_inner
+      assign next_valid = event_valid[slot + 1];
+      assign next_lost  = event_lost[slot + 1];
+      assign next_stamp = event_stamp[slot + 1];
+    end
+
+    assign event_shifted[slot] = event_pop ? next_valid : event_valid[slot];
+
+    if (slot == 0) begin : g_head
+      assign event_take[slot] = event_push && !event_shifted[slot];
+    end else begin : g_tail
+      assign event_take[slot] = event_push && !event_shifted[slot] && event_shifted[slot - 1];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        event_valid[slot] <= 1'b0;
+        event_lost[slot]  <= 1'b0;
+      end else begin
+        event_valid[slot] <= event_shifted[slot] || event_take[slot];
+        if (event_take[slot]) begin
+          event_lost[slot] <= align_lost;
+        end else if (event_pop) begin
+          event_lost[slot] <= next_lost;
+        end
       end
     end
+
+    gated_register #(.WIDTH(32)) u_stamp (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .enable (event_take[slot] || (event_pop && next_valid)),
+      .d      (event_take[slot] ? timestamp : next_stamp),
+      .q      (event_stamp[slot])
+    );
   end
-
-  gated_register #(.WIDTH(32)) u_head_stamp (
-    .clk    (clk),
-    .scan_en(scan_en),
-    .enable (event_pop || event_to_head),
-    .d      (event_to_head ? timestamp : event_stamp[1]),
-    .q      (event_stamp[0])
-  );
-
-  gated_register #(.WIDTH(32)) u_tail_stamp (
-    .clk    (clk),
-    .scan_en(scan_en),
-    .enable (event_to_tail),
-    .d      (timestamp),
-    .q      (event_stamp[1])
-  );
 
   // Hold packet words while an event is written ahead of them
   logic [HOLD_WORDS-1:0][38:0] hold_word;
@@ -256,6 +269,6 @@ module stream_out (
     !(align_acquired && align_lost));
 
   event_queue_never_overflows : assert property (@(posedge clk) disable iff (!rst_n)
-    !event_push || !event_valid[1] || event_pop);
+    !event_push || !event_valid[EVENT_SLOTS-1] || event_pop);
 
 endmodule

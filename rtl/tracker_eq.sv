@@ -56,9 +56,9 @@ module tracker_eq (
   } phase_t;
 
   // Step numbers within a phase
-  localparam logic [4:0] HEAD_LAST = 5'd9;
-  localparam logic [4:0] SUB_LAST  = 5'd16;
-  localparam logic [4:0] TAIL_LAST = 5'd8;
+  localparam logic [4:0] HEAD_LAST = 5'd12;
+  localparam logic [4:0] SUB_LAST  = 5'd20;
+  localparam logic [4:0] TAIL_LAST = 5'd13;
   localparam logic [4:0] LEAK_LAST = 5'd2;
 
   phase_t     phase;
@@ -288,28 +288,144 @@ module tracker_eq (
     end
   end
 
-  // Select the current branch
+  // Copy the branch's state at the start of each branch-symbol
+  // The arithmetic works on these copies so that the branch select stays off
+  // the adders. Every update also writes the bank, which then always matches.
+  logic load_work;
+
+  assign load_work = in_head && step == 5'd0;
+
+  logic [31:0]        gain_work;
+  logic [31:0]        gain_new;
   logic signed [15:0] gain_re;
   logic signed [15:0] gain_im;
+
+  gated_register #(.WIDTH(32)) u_gain_work (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (load_work || gain_update),
+    .d      (load_work ? gain_bank[branch] : gain_new),
+    .q      (gain_work)
+  );
+
+  assign gain_re = gain_work[31:16];
+  assign gain_im = gain_work[15:0];
+
+  logic [23:0] error_low;
+  logic [23:0] error_high;
+  logic [23:0] error_low_sum;
+  logic [23:0] error_high_sum;
+  logic        error_low_update;
+  logic        error_carry_out;
+  logic        error_carry;
+  logic [6:0]  error_addend_high;
+
+  gated_register #(.WIDTH(24)) u_error_low (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (load_work || error_low_update),
+    .d      (load_work ? error_bank[branch][23:0] : error_low_sum),
+    .q      (error_low)
+  );
+
+  gated_register #(.WIDTH(24)) u_error_high (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (load_work || error_update),
+    .d      (load_work ? error_bank[branch][47:24] : error_high_sum),
+    .q      (error_high)
+  );
+
+  logic [23:0] reference_low;
+  logic [23:0] reference_high;
+  logic [23:0] reference_low_sum;
+  logic [23:0] reference_high_sum;
+  logic        reference_low_update;
+  logic        reference_carry_out;
+  logic        reference_carry;
+
+  gated_register #(.WIDTH(24)) u_reference_low (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (load_work || reference_low_update),
+    .d      (load_work ? reference_bank[branch][23:0] : reference_low_sum),
+    .q      (reference_low)
+  );
+
+  gated_register #(.WIDTH(24)) u_reference_high (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (load_work || reference_update),
+    .d      (load_work ? reference_bank[branch][47:24] : reference_high_sum),
+    .q      (reference_high)
+  );
+
+  logic [19:0] slope_re_low;
+  logic [19:0] slope_re_high;
+  logic [19:0] slope_re_low_sum;
+  logic [19:0] slope_re_high_sum;
+  logic        slope_re_low_update;
+  logic        slope_re_carry_out;
+  logic        slope_re_carry;
+
+  gated_register #(.WIDTH(20)) u_slope_re_low (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (load_work || slope_re_low_update),
+    .d      (load_work ? slope_re_bank[branch][19:0] : slope_re_low_sum),
+    .q      (slope_re_low)
+  );
+
+  gated_register #(.WIDTH(20)) u_slope_re_high (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (load_work || slope_re_update),
+    .d      (load_work ? slope_re_bank[branch][39:20] : slope_re_high_sum),
+    .q      (slope_re_high)
+  );
+
+  logic [19:0] slope_im_low;
+  logic [19:0] slope_im_high;
+  logic [19:0] slope_im_low_sum;
+  logic [19:0] slope_im_high_sum;
+  logic        slope_im_low_update;
+  logic        slope_im_carry_out;
+  logic        slope_im_carry;
+
+  gated_register #(.WIDTH(20)) u_slope_im_low (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (load_work || slope_im_low_update),
+    .d      (load_work ? slope_im_bank[branch][19:0] : slope_im_low_sum),
+    .q      (slope_im_low)
+  );
+
+  gated_register #(.WIDTH(20)) u_slope_im_high (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (load_work || slope_im_update),
+    .d      (load_work ? slope_im_bank[branch][39:20] : slope_im_high_sum),
+    .q      (slope_im_high)
+  );
+
+  // Join the working halves
   logic [47:0]        error_sum;
   logic [47:0]        reference_sum;
   logic signed [39:0] slope_re;
   logic signed [39:0] slope_im;
   logic [6:0]         repetition;
 
-  assign gain_re       = gain_bank[branch][31:16];
-  assign gain_im       = gain_bank[branch][15:0];
-  assign error_sum     = error_bank[branch];
-  assign reference_sum = reference_bank[branch];
-  assign slope_re      = slope_re_bank[branch];
-  assign slope_im      = slope_im_bank[branch];
+  assign error_sum     = {error_high, error_low};
+  assign reference_sum = {reference_high, reference_low};
+  assign slope_re      = {slope_re_high, slope_re_low};
+  assign slope_im      = {slope_im_high, slope_im_low};
   assign repetition    = repetition_bank[branch];
 
   // Count repetitions; a count of 0 behaves as 1
   logic [7:0] repetition_plus;
 
   assign repetition_plus = {1'b0, repetition} + 8'd1;
-  assign evm_clear       = in_tail && step == 5'd8 && last_symbol;
+  assign evm_clear       = in_tail && step == TAIL_LAST && last_symbol;
 
   always_comb begin
     repetition_next = repetition_plus[6:0];
@@ -335,6 +451,8 @@ module tracker_eq (
   end
 
   // Issue memory requests
+  localparam logic [4:0] LEAK_WRITE_STEP = 5'd19;
+
   logic       issue_reads;
   logic [3:0] read_subcarrier;
   logic       coef_read_pending;
@@ -378,7 +496,7 @@ module tracker_eq (
         acc_cs0[subcarrier[3:2]] <= 1'b1;
         acc_we0[subcarrier[3:2]] <= 1'b1;
       end
-      if (in_sub && step == SUB_LAST && leak_adapt) begin
+      if (in_sub && step == LEAK_WRITE_STEP && leak_adapt) begin
         coef_cs0 <= 1'b1;
         coef_we0 <= 1'b1;
       end
@@ -393,7 +511,7 @@ module tracker_eq (
       coef_addr0 <= {2'b00, branch, read_subcarrier};
     end else if (in_sub && step == 5'd0) begin
       coef_addr0 <= {2'b01, branch, subcarrier};
-    end else if (in_sub && step == SUB_LAST) begin
+    end else if (in_sub && step == LEAK_WRITE_STEP) begin
       coef_addr0 <= {2'b00, branch, subcarrier};
     end
   end
@@ -413,7 +531,7 @@ module tracker_eq (
 
   assign acc_addr0 = {3{acc_address}};
 
-  assign coef_load = (phase == IDLE && leak_pending && leak_write) || (in_sub && step == SUB_LAST);
+  assign coef_load = (phase == IDLE && leak_pending && leak_write) || (in_sub && step == LEAK_WRITE_STEP);
   assign acc_load  = in_sub && (step == 5'd3 || step == 5'd4);
 
   gated_register #(.WIDTH(32)) u_coef_din (
@@ -492,10 +610,15 @@ module tracker_eq (
     .q      ({limit_re, limit_im})
   );
 
-  // Combine repetitions
+  // Combine repetitions, the real part at step 3 and the imaginary at step 4
   logic signed [23:0] acc_old;
   logic signed [23:0] acc_base;
   logic signed [23:0] acc_sum;
+  logic               acc_imaginary;
+
+  always_ff @(posedge clk) begin
+    acc_imaginary <= in_sub && step == 5'd3;
+  end
 
   gated_register #(.WIDTH(24)) u_acc_old (
     .clk    (clk),
@@ -506,7 +629,7 @@ module tracker_eq (
   );
 
   assign acc_base = overwrite ? 24'sd0 : acc_old;
-  assign acc_sum  = acc_base + 24'(step == 5'd3 ? y_re : y_im);
+  assign acc_sum  = acc_base + 24'(acc_imaginary ? y_im : y_re);
   assign acc_new  = 32'(acc_sum);
 
   // Scale the combined value; acc_din0 holds the real part at step 4, the imaginary at step 5
@@ -547,11 +670,19 @@ module tracker_eq (
   logic signed [17:0] upper_re;
   logic signed [17:0] upper_im;
 
-  assign pilot_upper  = subcarrier == (odd_pilots ? 4'd9 : 4'd6);
-  assign pilot_here   = pilot_symbol && (pilot_upper || subcarrier == (odd_pilots ? 4'd3 : 4'd0));
-  assign pilot_number = {symbol >= 4'd12, odd_pilots, pilot_upper};
-  assign sign_re      = pilot_pattern[{pilot_number, 1'b0}];
-  assign sign_im      = pilot_pattern[{pilot_number, 1'b1}];
+  logic               upper_subcarrier;
+
+  assign upper_subcarrier = subcarrier == (odd_pilots ? 4'd9 : 4'd6);
+  assign pilot_number     = {symbol >= 4'd12, odd_pilots, upper_subcarrier};
+
+  always_ff @(posedge clk) begin
+    if (in_sub && step == 5'd0) begin
+      pilot_upper <= upper_subcarrier;
+      pilot_here  <= pilot_symbol && (upper_subcarrier || subcarrier == (odd_pilots ? 4'd3 : 4'd0));
+      sign_re     <= pilot_pattern[{pilot_number, 1'b0}];
+      sign_im     <= pilot_pattern[{pilot_number, 1'b1}];
+    end
+  end
   assign c_re_signed  = 18'(c_re);
   assign c_im_signed  = 18'(c_im);
   assign q_re = (sign_re ? -c_re_signed : c_re_signed) + (sign_im ? -c_im_signed : c_im_signed);
@@ -574,7 +705,10 @@ module tracker_eq (
   );
 
   // Select multiplier operands
+  // A product loaded at step n is ready at step n + 4. Differences are formed
+  // by negating the second operand, so that the product sum only ever adds.
   logic               operand_load;
+  logic               operand_negate;
   logic signed [17:0] operand_a;
   logic signed [17:0] operand_b;
   logic signed [17:0] multiplicand;
@@ -592,23 +726,22 @@ module tracker_eq (
   assign amplitude_signed = 18'({1'b0, amplitude});
   assign gain_re_signed   = 18'(gain_re);
   assign gain_im_signed   = 18'(gain_im);
-  assign z_select         = step == 5'd11 ? z_re : z_im;
-  assign error_point      = z_select[15] ? 18'(z_select) + amplitude_signed : 18'(z_select) - amplitude_signed;
 
   always_comb begin
-    operand_load = 1'b1;
-    operand_a    = gain_re_signed;
-    operand_b    = gain_re_signed;
+    operand_load   = 1'b1;
+    operand_negate = 1'b0;
+    operand_a      = gain_re_signed;
+    operand_b      = gain_re_signed;
     case ({phase, step})
-      {HEAD, 5'd0}: begin
+      {HEAD, 5'd1}: begin
         operand_a = gain_re_signed;
         operand_b = gain_re_signed;
       end
-      {HEAD, 5'd1}: begin
+      {HEAD, 5'd2}: begin
         operand_a = gain_im_signed;
         operand_b = gain_im_signed;
       end
-      {HEAD, 5'd6}: begin
+      {HEAD, 5'd8}: begin
         operand_a = amplitude_signed;
         operand_b = amplitude_signed;
       end
@@ -625,11 +758,12 @@ module tracker_eq (
         operand_b = gain_re_signed;
       end
       {SUB, 5'd8}: begin
-        operand_a = c_re_signed;
-        operand_b = gain_im_signed;
+        operand_a      = c_re_signed;
+        operand_b      = gain_im_signed;
+        operand_negate = 1'b1;
       end
-      {SUB, 5'd11},
-      {SUB, 5'd13}: begin
+      {SUB, 5'd13},
+      {SUB, 5'd15}: begin
         operand_a = error_point;
         operand_b = error_point;
       end
@@ -641,13 +775,14 @@ module tracker_eq (
         operand_a = upper_im;
         operand_b = lower_im;
       end
-      {TAIL, 5'd2}: begin
+      {TAIL, 5'd4}: begin
         operand_a = upper_im;
         operand_b = lower_re;
       end
-      {TAIL, 5'd3}: begin
-        operand_a = upper_re;
-        operand_b = lower_im;
+      {TAIL, 5'd5}: begin
+        operand_a      = upper_re;
+        operand_b      = lower_im;
+        operand_negate = 1'b1;
       end
       default: begin
         operand_load = 1'b0;
@@ -659,7 +794,7 @@ module tracker_eq (
     .clk    (clk),
     .scan_en(scan_en),
     .enable (operand_load),
-    .d      ({operand_a, operand_b}),
+    .d      ({operand_a, operand_negate ? -operand_b : operand_b}),
     .q      ({multiplicand, multiplier})
   );
 
@@ -670,22 +805,23 @@ module tracker_eq (
     .product     (product)
   );
 
-  // Sum two products; a product loaded at step n is ready at step n + 3
+  // Sum two products; the start flag is decoded a step ahead
   logic               sum_start;
-  logic               sum_add;
-  logic               sum_subtract;
+  logic               sum_update;
   logic signed [36:0] product_sum;
   logic signed [36:0] sum_next;
 
-  assign sum_start    = (in_head && step == 5'd3) || (in_sub && (step == 5'd8 || step == 5'd10)) || (in_tail && (step == 5'd3 || step == 5'd5));
-  assign sum_add      = (in_head && step == 5'd4) || (in_sub && step == 5'd9) || (in_tail && step == 5'd4);
-  assign sum_subtract = (in_sub && step == 5'd11) || (in_tail && step == 5'd6);
-  assign sum_next     = sum_start ? 37'(product) : product_sum + (sum_subtract ? -37'(product) : 37'(product));
+  always_ff @(posedge clk) begin
+    sum_start <= (in_head && step == 5'd4) || (in_sub && (step == 5'd8 || step == 5'd10)) || (in_tail && (step == 5'd3 || step == 5'd7));
+  end
+
+  assign sum_update = (in_head && (step == 5'd5 || step == 5'd6)) || (in_sub && step >= 5'd9 && step <= 5'd12) || (in_tail && (step == 5'd4 || step == 5'd5 || step == 5'd8 || step == 5'd9));
+  assign sum_next   = sum_start ? 37'(product) : product_sum + 37'(product);
 
   gated_register #(.WIDTH(37)) u_product_sum (
     .clk    (clk),
     .scan_en(scan_en),
-    .enable (sum_start || sum_add || sum_subtract),
+    .enable (sum_update),
     .d      (sum_next),
     .q      (product_sum)
   );
@@ -701,7 +837,7 @@ module tracker_eq (
   gated_register #(.WIDTH(15)) u_amplitude (
     .clk    (clk),
     .scan_en(scan_en),
-    .enable (in_head && step == 5'd5),
+    .enable (in_head && step == 5'd7),
     .d      (amplitude_new),
     .q      (amplitude)
   );
@@ -722,7 +858,7 @@ module tracker_eq (
   gated_register #(.WIDTH(16)) u_z_re (
     .clk    (clk),
     .scan_en(scan_en),
-    .enable (in_sub && step == 5'd10),
+    .enable (in_sub && step == 5'd11),
     .d      (z_new),
     .q      (z_re)
   );
@@ -730,55 +866,103 @@ module tracker_eq (
   gated_register #(.WIDTH(16)) u_z_im (
     .clk    (clk),
     .scan_en(scan_en),
-    .enable (in_sub && step == 5'd12),
+    .enable (in_sub && step == 5'd13),
     .d      (z_new),
     .q      (z_im)
   );
 
-  // Accumulate EVM sums
-  assign error_update     = (in_sub && (step == 5'd14 || step == SUB_LAST)) || evm_clear;
-  assign reference_update = (in_sub && step == 5'd15) || evm_clear;
-  assign error_next       = (init_branch || evm_clear) ? 48'd0 : error_sum + 48'(product[30:0]);
-  assign reference_next   = (init_branch || evm_clear) ? 48'd0 : reference_sum + 48'(reference_step);
+  // Measure each point from its decided ideal point, the real part at step 12
+  logic imaginary_point;
+
+  always_ff @(posedge clk) begin
+    imaginary_point <= in_sub && step == 5'd13;
+  end
+
+  assign z_select = imaginary_point ? z_im : z_re;
+
+  gated_register #(.WIDTH(18)) u_error_point (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (in_sub && (step == 5'd12 || step == 5'd14)),
+    .d      (z_select[15] ? 18'(z_select) + amplitude_signed : 18'(z_select) - amplitude_signed),
+    .q      (error_point)
+  );
+
+  // Accumulate EVM sums in 24-bit halves, the high half a step after the low
+  always_ff @(posedge clk) begin
+    if (error_low_update) begin
+      error_carry       <= error_carry_out;
+      error_addend_high <= product[30:24];
+    end
+    if (reference_low_update) begin
+      reference_carry <= reference_carry_out;
+    end
+  end
+
+  assign error_low_update     = in_sub && (step == 5'd17 || step == 5'd19);
+  assign error_update         = (in_sub && (step == 5'd18 || step == SUB_LAST)) || evm_clear;
+  assign reference_low_update = in_sub && step == 5'd17;
+  assign reference_update     = (in_sub && step == 5'd18) || evm_clear;
+
+  assign {error_carry_out, error_low_sum}         = {1'b0, error_low} + {1'b0, product[23:0]};
+  assign error_high_sum                           = error_high + 24'(error_addend_high) + 24'(error_carry);
+  assign {reference_carry_out, reference_low_sum} = {1'b0, reference_low} + {1'b0, reference_step[23:0]};
+  assign reference_high_sum                       = reference_high + 24'(reference_step[30:24]) + 24'(reference_carry);
+
+  assign error_next     = (init_branch || evm_clear) ? 48'd0 : {error_high_sum, error_low};
+  assign reference_next = (init_branch || evm_clear) ? 48'd0 : {reference_high_sum, reference_low};
 
   // Adapt leakage toward the decided point
-  logic signed [16:0] gain_re_wide;
-  logic signed [16:0] gain_im_wide;
-  logic signed [17:0] expected_re_sum;
-  logic signed [17:0] expected_im_sum;
-  logic signed [16:0] expected_re;
-  logic signed [16:0] expected_im;
+  logic signed [17:0] gain_sum;
+  logic signed [17:0] gain_difference;
+  logic               same_signs;
+  logic               negate_re;
+  logic               negate_im;
+  logic signed [17:0] expected_re;
+  logic signed [17:0] expected_im;
   logic signed [17:0] error_re;
   logic signed [17:0] error_im;
   logic signed [18:0] leak_sum_re;
   logic signed [18:0] leak_sum_im;
+  logic               shift_error;
 
-  assign gain_re_wide    = 17'(gain_re);
-  assign gain_im_wide    = 17'(gain_im);
-  assign expected_re_sum = 18'(z_re[15] ? -gain_re_wide : gain_re_wide) - 18'(z_im[15] ? -gain_im_wide : gain_im_wide);
-  assign expected_im_sum = 18'(z_im[15] ? -gain_re_wide : gain_re_wide) + 18'(z_re[15] ? -gain_im_wide : gain_im_wide);
+  // Pick G_re -/+ G_im by the decided signs at step 14, then apply the sign
+  // of d_re or d_im and halve at step 15 in the same register
+  assign gain_sum        = 18'(gain_re) + 18'(gain_im);
+  assign gain_difference = 18'(gain_re) - 18'(gain_im);
+  assign same_signs      = z_re[15] == z_im[15];
 
-  gated_register #(.WIDTH(34)) u_expected (
+  always_ff @(posedge clk) begin
+    if (in_sub && step == 5'd14) begin
+      negate_re <= z_re[15];
+      negate_im <= z_im[15];
+    end
+  end
+
+  gated_register #(.WIDTH(36)) u_expected (
     .clk    (clk),
     .scan_en(scan_en),
-    .enable (in_sub && step == 5'd13),
-    .d      ({17'(expected_re_sum >>> 1), 17'(expected_im_sum >>> 1)}),
+    .enable (in_sub && (step == 5'd14 || step == 5'd15)),
+    .d      (step == 5'd14 ? {same_signs ? gain_difference : gain_sum, same_signs ? gain_sum : gain_difference} : {(negate_re ? -expected_re : expected_re) >>> 1, (negate_im ? -expected_im : expected_im) >>> 1}),
     .q      ({expected_re, expected_im})
   );
+
+  // Form the error at step 16, then shift it in place at step 17
+  assign shift_error = step == 5'd17;
 
   gated_register #(.WIDTH(36)) u_error (
     .clk    (clk),
     .scan_en(scan_en),
-    .enable (in_sub && step == 5'd14),
-    .d      ({18'(c_re) - 18'(expected_re), 18'(c_im) - 18'(expected_im)}),
+    .enable (in_sub && (step == 5'd16 || step == 5'd17)),
+    .d      (shift_error ? {error_re >>> leak_shift, error_im >>> leak_shift} : {18'(c_re) - expected_re, 18'(c_im) - expected_im}),
     .q      ({error_re, error_im})
   );
 
   gated_register #(.WIDTH(38)) u_leak_sum (
     .clk    (clk),
     .scan_en(scan_en),
-    .enable (in_sub && step == 5'd15),
-    .d      ({19'(leak_re) + 19'(error_re >>> leak_shift), 19'(leak_im) + 19'(error_im >>> leak_shift)}),
+    .enable (in_sub && step == 5'd18),
+    .d      ({19'(leak_re) + 19'(error_re), 19'(leak_im) + 19'(error_im)}),
     .q      ({leak_sum_re, leak_sum_im})
   );
 
@@ -788,32 +972,78 @@ module tracker_eq (
   logic signed [18:0] pilot_sum_re;
   logic signed [18:0] pilot_sum_im;
 
-  assign pilot_sum_re = 19'(lower_re) + 19'(upper_re);
-  assign pilot_sum_im = 19'(lower_im) + 19'(upper_im);
-  assign gain_update  = in_tail && step == 5'd0;
-  assign gain_next    = init_branch ? gain_init : {saturate16(37'(pilot_sum_re >>> 1)), saturate16(37'(pilot_sum_im >>> 1))};
+  gated_register #(.WIDTH(38)) u_pilot_sum (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .enable (in_tail && step == 5'd0),
+    .d      ({19'(lower_re) + 19'(upper_re), 19'(lower_im) + 19'(upper_im)}),
+    .q      ({pilot_sum_re, pilot_sum_im})
+  );
 
-  // Accumulate the slope, then clear it at the end of each slot
-  assign slope_clear     = in_tail && step == TAIL_LAST && slot_end;
-  assign slope_re_update = (in_tail && step == 5'd5) || slope_clear;
-  assign slope_im_update = (in_tail && step == 5'd7) || slope_clear;
-  assign slope_re_next   = (init_branch || slope_clear) ? 40'd0 : slope_re + 40'(product_sum);
-  assign slope_im_next   = (init_branch || slope_clear) ? 40'd0 : slope_im + 40'(product_sum);
+  assign gain_update = in_tail && step == 5'd1;
+  assign gain_new    = {saturate16(37'(pilot_sum_re >>> 1)), saturate16(37'(pilot_sum_im >>> 1))};
+  assign gain_next   = init_branch ? gain_init : gain_new;
+
+  // Accumulate the slope in 20-bit halves, then clear it at the end of each slot
+  logic [39:0] slope_addend;
+
+  always_ff @(posedge clk) begin
+    if (slope_re_low_update) begin
+      slope_re_carry <= slope_re_carry_out;
+    end
+    if (slope_im_low_update) begin
+      slope_im_carry <= slope_im_carry_out;
+    end
+  end
+
+  assign slope_addend        = 40'(product_sum);
+  assign slope_clear         = in_tail && step == TAIL_LAST && slot_end;
+  assign slope_re_low_update = in_tail && step == 5'd6;
+  assign slope_re_update     = (in_tail && step == 5'd7) || slope_clear;
+  assign slope_im_low_update = in_tail && step == 5'd10;
+  assign slope_im_update     = (in_tail && step == 5'd11) || slope_clear;
+
+  assign {slope_re_carry_out, slope_re_low_sum} = {1'b0, slope_re_low} + {1'b0, slope_addend[19:0]};
+  assign slope_re_high_sum                      = slope_re_high + slope_addend[39:20] + 20'(slope_re_carry);
+  assign {slope_im_carry_out, slope_im_low_sum} = {1'b0, slope_im_low} + {1'b0, slope_addend[19:0]};
+  assign slope_im_high_sum                      = slope_im_high + slope_addend[39:20] + 20'(slope_im_carry);
+
+  assign slope_re_next = (init_branch || slope_clear) ? 40'd0 : {slope_re_high_sum, slope_re_low};
+  assign slope_im_next = (init_branch || slope_clear) ? 40'd0 : {slope_im_high_sum, slope_im_low};
 
   // Decide the timing step from the slope of the slot
-  logic signed [37:0] slope_quarter;
-  logic signed [40:0] later_margin;
-  logic signed [40:0] earlier_margin;
+  // Both tests are signs of 41-bit sums: S_im + S_re/4 for a later window and
+  // S_re/4 - S_im for an earlier one. The low 20 bits are added at step 12 and
+  // the high bits with their carries at step 13.
+  logic signed [40:0] slope_quarter;
+  logic signed [40:0] slope_im_wide;
+  logic [20:0]        later_low;
+  logic [20:0]        earlier_low;
+  logic               later_carry;
+  logic               earlier_carry;
+  logic [20:0]        later_high;
+  logic [20:0]        earlier_high;
   logic               slope_positive;
   logic               move_later;
   logic               move_earlier;
 
-  assign slope_quarter  = 38'(slope_re >>> 2);
-  assign later_margin   = 41'(slope_im) + 41'(slope_quarter);
-  assign earlier_margin = 41'(slope_im) - 41'(slope_quarter);
+  assign slope_quarter = 41'(slope_re >>> 2);
+  assign slope_im_wide = 41'(slope_im);
+  assign later_low     = {1'b0, slope_im_wide[19:0]} + {1'b0, slope_quarter[19:0]};
+  assign earlier_low   = {1'b0, slope_quarter[19:0]} + {1'b0, ~slope_im_wide[19:0]} + 21'd1;
+
+  always_ff @(posedge clk) begin
+    if (in_tail && step == 5'd12) begin
+      later_carry   <= later_low[20];
+      earlier_carry <= earlier_low[20];
+    end
+  end
+
+  assign later_high     = slope_im_wide[40:20] + slope_quarter[40:20] + 21'(later_carry);
+  assign earlier_high   = slope_quarter[40:20] + ~slope_im_wide[40:20] + 21'(earlier_carry);
   assign slope_positive = !slope_re[39] && slope_re != 40'd0;
-  assign move_later     = slope_positive && later_margin < 41'sd0;
-  assign move_earlier   = slope_positive && earlier_margin > 41'sd0;
+  assign move_later     = slope_positive && later_high[20];
+  assign move_earlier   = slope_positive && earlier_high[20];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -838,7 +1068,7 @@ module tracker_eq (
   logic [5:0]  header_repetition;
 
   assign emit_header       = in_head && step == 5'd0;
-  assign emit_point        = in_sub && step == 5'd13;
+  assign emit_point        = in_sub && step == 5'd14;
   assign emit_evm          = in_tail && last_symbol && step <= 5'd4;
   assign emit              = emit_header || emit_point || emit_evm;
   assign header_repetition = repetition[5:0];
