@@ -65,10 +65,10 @@ module channel_filter
   endfunction
 
   localparam int COEF_BITS = coefficient_bits();
-  localparam int LOW_BITS = COEF_BITS / 2;
-  localparam int HIGH_BITS = COEF_BITS - LOW_BITS;
+  localparam int DIGITS = (COEF_BITS + 1) / 2;
   localparam int SUM_BITS = 17;
   localparam int ACC_BITS = accumulator_bits(SUM_BITS + COEF_BITS);
+  localparam int ROWS = DIGITS + 1;
 
   typedef struct packed {
     logic [1:0]          branch;
@@ -254,17 +254,18 @@ module channel_filter
   assign issued.start = job_start;
 
   // Delay the control with the data. Stage 1 is the macro's address
-  // register, stage 2 the read data registers and stage 6 the far total.
-  control_t control [1:6];
+  // register, stage 2 the read data registers, stage 6 the far total and
+  // stage 7 the resolved sum.
+  control_t control [1:7];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= 6; stage++) begin
+      for (int stage = 1; stage <= 7; stage++) begin
         control[stage] <= '0;
       end
     end else begin
       control[1] <= issued;
-      for (int stage = 2; stage <= 6; stage++) begin
+      for (int stage = 2; stage <= 7; stage++) begin
         control[stage] <= control[stage - 1];
       end
     end
@@ -285,47 +286,127 @@ module channel_filter
     far_data <= far_capture;
   end
 
-  // Select the taps of each step
-  logic signed [COEF_BITS-1:0] near_tap [STEPS];
-  logic signed [COEF_BITS-1:0] far_tap [STEPS];
+  // Recode the taps of each step as radix-4 Booth digits
+  typedef struct packed {
+    logic negative;
+    logic two;
+    logic one;
+  } digit_t;
+
+  typedef digit_t [DIGITS-1:0] digits_t;
+
+  function automatic digits_t recode(input int tap);
+    logic [2*DIGITS:0] bits;
+    digits_t           digits;
+    bits = {(2 * DIGITS)'(tap), 1'b0};
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      digits[digit].negative = bits[2 * digit + 2];
+      digits[digit].one = bits[2 * digit + 1] ^ bits[2 * digit];
+      digits[digit].two = (bits[2 * digit +: 3] == 3'b100) || (bits[2 * digit +: 3] == 3'b011);
+    end
+    return digits;
+  endfunction
+
+  digits_t near_digits [STEPS];
+  digits_t far_digits [STEPS];
 
   for (genvar step = 0; step < STEPS; step++) begin : g_tap
-    assign near_tap[step] = COEF_BITS'(FILTER_COEF[2 * step]);
+    assign near_digits[step] = recode(int'(FILTER_COEF[2 * step]));
     if (2 * step + 1 < PAIRS) begin : g_far
-      assign far_tap[step] = COEF_BITS'(FILTER_COEF[2 * step + 1]);
+      assign far_digits[step] = recode(int'(FILTER_COEF[2 * step + 1]));
     end else begin : g_none
-      assign far_tap[step] = '0;
+      assign far_digits[step] = recode(0);
     end
   end
 
-  // Pre-add, multiply in two halves of the tap, accumulate
-  logic signed [ACC_BITS-1:0] near_total_i;
-  logic signed [ACC_BITS-1:0] near_total_q;
+  // Form digit x sum at weight 4^position. A negative digit inverts the
+  // row, and its +1 goes into the correction row.
+  function automatic logic [ACC_BITS-1:0] partial_row(input logic signed [SUM_BITS-1:0] sum,
+                                                     input digit_t digit,
+                                                     input int position);
+    logic signed [SUM_BITS:0] magnitude;
+    logic [ACC_BITS-1:0]      row;
+    if (digit.one) begin
+      magnitude = (SUM_BITS + 1)'(sum);
+    end else if (digit.two) begin
+      magnitude = (SUM_BITS + 1)'(sum) <<< 1;
+    end else begin
+      magnitude = '0;
+    end
+    row = ACC_BITS'(magnitude);
+    if (digit.negative) begin
+      row = ~row;
+    end
+    return row << (2 * position);
+  endfunction
+
+  // Add three words into a sum word and a carry word
+  function automatic logic [1:0][ACC_BITS-1:0] carry_save(input logic [ACC_BITS-1:0] first,
+                                                        input logic [ACC_BITS-1:0] second,
+                                                        input logic [ACC_BITS-1:0] third);
+    logic [1:0][ACC_BITS-1:0] pair;
+    pair[0] = first ^ second ^ third;
+    pair[1] = ((first & second) | (first & third) | (second & third)) << 1;
+    return pair;
+  endfunction
+
+  // Reduce the partial products to a sum word and a carry word
+  function automatic logic [1:0][ACC_BITS-1:0] compress(input logic [ROWS-1:0][ACC_BITS-1:0] rows);
+    logic [ROWS-1:0][ACC_BITS-1:0] work;
+    logic [ROWS-1:0][ACC_BITS-1:0] reduced;
+    int count;
+    int next;
+    work = rows;
+    count = ROWS;
+    for (int level = 0; level < ROWS; level++) begin
+      if (count > 2) begin
+        next = 0;
+        reduced = '0;
+        for (int group = 0; group < ROWS / 3; group++) begin
+          if (3 * group + 2 < count) begin
+            {reduced[next + 1], reduced[next]} = carry_save(work[3 * group], work[3 * group + 1], work[3 * group + 2]);
+            next = next + 2;
+          end
+        end
+        for (int row = 0; row < ROWS; row++) begin
+          if (row >= 3 * (count / 3) && row < count) begin
+            reduced[next] = work[row];
+            next = next + 1;
+          end
+        end
+        work = reduced;
+        count = next;
+      end
+    end
+    return {work[1], work[0]};
+  endfunction
+
+  // Pre-add, multiply into carry-save form, accumulate in carry-save form.
+  // Every sum wraps at ACC_BITS, which holds the finished total.
+  logic [1:0][ACC_BITS-1:0] near_total_i;
+  logic [1:0][ACC_BITS-1:0] near_total_q;
 
   for (genvar side = 0; side < 2; side++) begin : g_side
     localparam int SUM_STAGE = 3 + side;
     localparam int PRODUCT_STAGE = 4 + side;
-    localparam int TOTAL_STAGE = 5 + side;
 
-    logic [1:0][31:0]                     data;
-    logic                                 keep_newer;
-    logic                                 keep_older;
-    logic signed [15:0]                   newer_i;
-    logic signed [15:0]                   newer_q;
-    logic signed [15:0]                   older_i;
-    logic signed [15:0]                   older_q;
-    logic signed [SUM_BITS-1:0]           sum_i;
-    logic signed [SUM_BITS-1:0]           sum_q;
-    logic signed [COEF_BITS-1:0]          tap;
-    logic signed [HIGH_BITS-1:0]          tap_high;
-    logic signed [LOW_BITS:0]             tap_low;
-    logic signed [SUM_BITS+HIGH_BITS-1:0] high_i;
-    logic signed [SUM_BITS+HIGH_BITS-1:0] high_q;
-    logic signed [SUM_BITS+LOW_BITS:0]    low_i;
-    logic signed [SUM_BITS+LOW_BITS:0]    low_q;
-    logic signed [ACC_BITS-1:0]           total_i;
-    logic signed [ACC_BITS-1:0]           total_q;
-    logic                                 total_clk;
+    logic [1:0][31:0]              data;
+    logic                          keep_newer;
+    logic                          keep_older;
+    logic signed [15:0]            newer_i;
+    logic signed [15:0]            newer_q;
+    logic signed [15:0]            older_i;
+    logic signed [15:0]            older_q;
+    logic signed [SUM_BITS-1:0]    sum_i;
+    logic signed [SUM_BITS-1:0]    sum_q;
+    digits_t                       digits;
+    logic [ROWS-1:0][ACC_BITS-1:0] rows_i;
+    logic [ROWS-1:0][ACC_BITS-1:0] rows_q;
+    logic [1:0][ACC_BITS-1:0]      product_i;
+    logic [1:0][ACC_BITS-1:0]      product_q;
+    logic [1:0][ACC_BITS-1:0]      total_i;
+    logic [1:0][ACC_BITS-1:0]      total_q;
+    logic                          total_clk;
 
     if (side == 0) begin : g_near
       assign data = near_data;
@@ -347,39 +428,40 @@ module channel_filter
       sum_i <= SUM_BITS'(newer_i) + SUM_BITS'(older_i);
       sum_q <= SUM_BITS'(newer_q) + SUM_BITS'(older_q);
       if (side == 0) begin
-        tap <= near_tap[control[SUM_STAGE - 1].step];
+        digits <= near_digits[control[SUM_STAGE - 1].step];
       end else begin
-        tap <= far_tap[control[SUM_STAGE - 1].step];
+        digits <= far_digits[control[SUM_STAGE - 1].step];
       end
     end
 
-    // Split the multiply at the middle of the tap
-    assign tap_high = tap[COEF_BITS-1:LOW_BITS];
-    assign tap_low = {1'b0, tap[LOW_BITS-1:0]};
-
-    always_ff @(posedge clk) begin
-      high_i <= sum_i * tap_high;
-      high_q <= sum_q * tap_high;
-      low_i <= sum_i * tap_low;
-      low_q <= sum_q * tap_low;
+    // Select the partial products and reduce them without a carry chain
+    always_comb begin
+      rows_i = '0;
+      rows_q = '0;
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        rows_i[digit] = partial_row(sum_i, digits[digit], digit);
+        rows_q[digit] = partial_row(sum_q, digits[digit], digit);
+        rows_i[ROWS - 1][2 * digit] = digits[digit].negative;
+        rows_q[ROWS - 1][2 * digit] = digits[digit].negative;
+      end
     end
 
-    // The far side adds the finished near total on its last step
-    logic signed [ACC_BITS-1:0] own_i;
-    logic signed [ACC_BITS-1:0] own_q;
-    logic signed [ACC_BITS-1:0] near_part_i;
-    logic signed [ACC_BITS-1:0] near_part_q;
+    always_ff @(posedge clk) begin
+      product_i <= compress(rows_i);
+      product_q <= compress(rows_q);
+    end
+
+    // Accumulate, starting afresh on the first step. The far side also
+    // takes the finished near total on its last step.
+    logic [1:0][ACC_BITS-1:0] own_i;
+    logic [1:0][ACC_BITS-1:0] own_q;
+    logic [1:0][ACC_BITS-1:0] partial_i;
+    logic [1:0][ACC_BITS-1:0] partial_q;
 
     assign own_i = control[PRODUCT_STAGE].first ? '0 : total_i;
     assign own_q = control[PRODUCT_STAGE].first ? '0 : total_q;
-
-    if (side == 0) begin : g_near_part
-      assign near_part_i = '0;
-      assign near_part_q = '0;
-    end else begin : g_far_part
-      assign near_part_i = control[PRODUCT_STAGE].last ? near_total_i : '0;
-      assign near_part_q = control[PRODUCT_STAGE].last ? near_total_q : '0;
-    end
+    assign partial_i = carry_save(own_i[0], own_i[1], product_i[0]);
+    assign partial_q = carry_save(own_q[0], own_q[1], product_q[0]);
 
     clock_gate u_total_gate (
       .clk      (clk),
@@ -388,15 +470,54 @@ module channel_filter
       .gated_clk(total_clk)
     );
 
-    always_ff @(posedge total_clk) begin
-      total_i <= own_i + near_part_i + (ACC_BITS'(high_i) <<< LOW_BITS) + ACC_BITS'(low_i);
-      total_q <= own_q + near_part_q + (ACC_BITS'(high_q) <<< LOW_BITS) + ACC_BITS'(low_q);
-    end
-
     if (side == 0) begin : g_near_total
+      always_ff @(posedge total_clk) begin
+        total_i <= carry_save(partial_i[0], partial_i[1], product_i[1]);
+        total_q <= carry_save(partial_q[0], partial_q[1], product_q[1]);
+      end
+
       assign near_total_i = total_i;
       assign near_total_q = total_q;
+    end else begin : g_far_total
+      logic [1:0][ACC_BITS-1:0] near_part_i;
+      logic [1:0][ACC_BITS-1:0] near_part_q;
+      logic [1:0][ACC_BITS-1:0] merged_i;
+      logic [1:0][ACC_BITS-1:0] merged_q;
+      logic [1:0][ACC_BITS-1:0] joined_i;
+      logic [1:0][ACC_BITS-1:0] joined_q;
+
+      assign near_part_i = control[PRODUCT_STAGE].last ? near_total_i : '0;
+      assign near_part_q = control[PRODUCT_STAGE].last ? near_total_q : '0;
+      assign merged_i = carry_save(product_i[1], near_part_i[0], near_part_i[1]);
+      assign merged_q = carry_save(product_q[1], near_part_q[0], near_part_q[1]);
+      assign joined_i = carry_save(partial_i[0], partial_i[1], merged_i[0]);
+      assign joined_q = carry_save(partial_q[0], partial_q[1], merged_q[0]);
+
+      always_ff @(posedge total_clk) begin
+        total_i <= carry_save(joined_i[0], joined_i[1], merged_i[1]);
+        total_q <= carry_save(joined_q[0], joined_q[1], merged_q[1]);
+      end
     end
+  end
+
+  // Resolve the finished far total
+  logic                       resolve_ready;
+  logic                       resolve_clk;
+  logic signed [ACC_BITS-1:0] final_i;
+  logic signed [ACC_BITS-1:0] final_q;
+
+  assign resolve_ready = control[6].valid && control[6].last;
+
+  clock_gate u_resolve_gate (
+    .clk      (clk),
+    .enable   (resolve_ready),
+    .scan_en  (scan_en),
+    .gated_clk(resolve_clk)
+  );
+
+  always_ff @(posedge resolve_clk) begin
+    final_i <= g_side[1].total_i[0] + g_side[1].total_i[1];
+    final_q <= g_side[1].total_q[0] + g_side[1].total_q[1];
   end
 
   // Scale and saturate the finished sum
@@ -415,7 +536,7 @@ module channel_filter
   logic result_clk;
   logic result_ready;
 
-  assign result_ready = control[6].valid && control[6].last;
+  assign result_ready = control[7].valid && control[7].last;
 
   clock_gate u_result_gate (
     .clk      (clk),
@@ -425,8 +546,8 @@ module channel_filter
   );
 
   always_ff @(posedge result_clk) begin
-    out_i <= saturate(g_side[1].total_i);
-    out_q <= saturate(g_side[1].total_q);
+    out_i <= saturate(final_i);
+    out_q <= saturate(final_q);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -437,8 +558,8 @@ module channel_filter
     end else begin
       out_valid <= result_ready;
       if (result_ready) begin
-        out_branch <= control[6].branch;
-        out_start <= control[6].start;
+        out_branch <= control[7].branch;
+        out_start <= control[7].start;
       end
     end
   end

@@ -26,25 +26,57 @@ module cic_decimator (
     logic [WIDTH-1:0] stage3;
   } integrators_t;
 
+  // Register the input with its branch decoded. The state read below
+  // selects 156 bits by branch, so the I and Q halves get their own select,
+  // the Q one stored inverted so that synthesis keeps the two apart.
+  logic        take_valid;
+  logic [1:0]  take_branch;
+  logic        take_start;
+  logic [3:0]  take_select_i;
+  logic [3:0]  take_select_q_n;
+  logic [17:0] take_i;
+  logic [17:0] take_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_valid <= 1'b0;
+      take_branch <= 2'd0;
+      take_start <= 1'b0;
+      take_select_i <= 4'd0;
+      take_select_q_n <= 4'hf;
+    end else begin
+      take_valid <= in_valid;
+      take_branch <= in_branch;
+      take_start <= in_start;
+      take_select_i <= 4'd1 << in_branch;
+      take_select_q_n <= ~(4'd1 << in_branch);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_i <= in_i;
+    take_q <= in_q;
+  end
+
   // Count samples per branch
   logic [3:0][2:0] sample_count;
   logic [3:0]      first_pending;
   logic [2:0]      count_now;
   logic            decimate_now;
 
-  assign count_now = in_start ? 3'd0 : sample_count[in_branch];
-  assign decimate_now = in_valid && count_now == 3'd7;
+  assign count_now = take_start ? 3'd0 : sample_count[take_branch];
+  assign decimate_now = take_valid && count_now == 3'd7;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= '0;
       first_pending <= '0;
-    end else if (in_valid) begin
-      sample_count[in_branch] <= count_now + 3'd1;
-      if (in_start) begin
-        first_pending[in_branch] <= 1'b1;
+    end else if (take_valid) begin
+      sample_count[take_branch] <= count_now + 3'd1;
+      if (take_start) begin
+        first_pending[take_branch] <= 1'b1;
       end else if (decimate_now) begin
-        first_pending[in_branch] <= 1'b0;
+        first_pending[take_branch] <= 1'b0;
       end
     end
   end
@@ -68,18 +100,34 @@ module cic_decimator (
       read_decimate <= 1'b0;
       read_first <= 1'b0;
     end else begin
-      read_valid <= in_valid;
-      read_branch <= in_branch;
+      read_valid <= take_valid;
+      read_branch <= take_branch;
       read_decimate <= decimate_now;
-      read_first <= first_pending[in_branch];
+      read_first <= first_pending[take_branch];
+    end
+  end
+
+  integrators_t selected_i;
+  integrators_t selected_q;
+
+  always_comb begin
+    selected_i = '0;
+    selected_q = '0;
+    for (int branch = 0; branch < 4; branch++) begin
+      if (take_select_i[branch]) begin
+        selected_i = selected_i | state_i[branch];
+      end
+      if (!take_select_q_n[branch]) begin
+        selected_q = selected_q | state_q[branch];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    read_i <= in_start ? '0 : state_i[in_branch];
-    read_q <= in_start ? '0 : state_q[in_branch];
-    read_input_i <= in_i;
-    read_input_q <= in_q;
+    read_i <= take_start ? '0 : selected_i;
+    read_q <= take_start ? '0 : selected_q;
+    read_input_i <= take_i;
+    read_input_q <= take_q;
   end
 
   // Integrate; every right-hand side is the value before the update
@@ -145,14 +193,44 @@ module cic_decimator (
   // Run three combs, one a stage. The first output after a start takes
   // zero delays, which clears them without a write that could meet the
   // last comb update of the previous decimation.
+  //
+  // Each comb's delay is picked one cycle ahead, while its operand is
+  // still in the stage before, so the branch select does not stand in
+  // front of the subtraction. A branch decimates at most once in eight
+  // of its samples, so the delay read early is never one being written.
+  logic [2:0]       ahead_valid;
+  logic [2:0][1:0]  ahead_branch;
+  logic [2:0]       ahead_first;
+
+  assign ahead_valid[0] = read_decimate;
+  assign ahead_branch[0] = read_branch;
+  assign ahead_first[0] = read_first;
+
   for (genvar comb = 1; comb <= 3; comb++) begin : g_comb
     logic [3:0][WIDTH-1:0] delay_i;
     logic [3:0][WIDTH-1:0] delay_q;
     logic [WIDTH-1:0]      previous_i;
     logic [WIDTH-1:0]      previous_q;
+    logic                  previous_clk;
 
-    assign previous_i = comb_first[comb - 1] ? '0 : delay_i[comb_branch[comb - 1]];
-    assign previous_q = comb_first[comb - 1] ? '0 : delay_q[comb_branch[comb - 1]];
+    if (comb > 1) begin : g_ahead
+      assign ahead_valid[comb - 1] = comb_valid[comb - 2];
+      assign ahead_branch[comb - 1] = comb_branch[comb - 2];
+      assign ahead_first[comb - 1] = comb_first[comb - 2];
+    end
+
+    // Pick the delay of the branch about to enter the stage before
+    clock_gate u_previous_gate (
+      .clk      (clk),
+      .enable   (ahead_valid[comb - 1]),
+      .scan_en  (scan_en),
+      .gated_clk(previous_clk)
+    );
+
+    always_ff @(posedge previous_clk) begin
+      previous_i <= ahead_first[comb - 1] ? '0 : delay_i[ahead_branch[comb - 1]];
+      previous_q <= ahead_first[comb - 1] ? '0 : delay_q[ahead_branch[comb - 1]];
+    end
 
     // Keep one delay per branch
     for (genvar branch = 0; branch < 4; branch++) begin : g_delay

@@ -169,6 +169,10 @@ module fft_engine (
 
   // Step through four passes of each branch. A pass ends when its last
   // write is issued, so the next pass never reads a word still in flight.
+  // The butterfly outputs trail the reads by 8 cycles in a radix-4 pass
+  // and 6 in the radix-2 pass, and the writes trail them by 4 more. The
+  // write lag must stay 12 (radix-4) and 10 (radix-2), because only then
+  // do the write slots fall in the gaps between the read slots.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       transforming     <= 1'b0;
@@ -186,16 +190,16 @@ module fft_engine (
       pass             <= 2'd0;
       transformed      <= 3'd0;
       read_count       <= 9'd0;
-      alu_count        <= -9'sd7;
+      alu_count        <= -9'sd8;
       write_count      <= -9'sd12;
     end else if (transforming && pass_end) begin
       read_count <= 9'd0;
       pass       <= pass + 2'd1;
       if (pass == 2'd2) begin
-        alu_count   <= -9'sd5;
+        alu_count   <= -9'sd6;
         write_count <= -9'sd10;
       end else begin
-        alu_count   <= -9'sd7;
+        alu_count   <= -9'sd8;
         write_count <= -9'sd12;
       end
       if (pass == 2'd3) begin
@@ -244,7 +248,7 @@ module fft_engine (
     read_address = {transform_branch, butterfly_position(pass, read_butterfly, read_k)};
   end
 
-  // Decode the write slots, which trail the reads by 12 or 10 cycles
+  // Decode the write slots
   logic       write_slot;
   logic [1:0] write_k;
   logic [5:0] write_butterfly;
@@ -272,16 +276,17 @@ module fft_engine (
     port1_data <= buf_dout1;
   end
 
-  // Pair each word with the one read before it
+  // Register the word of the working buffer, then pair it with the one
+  // read before it. This keeps the fanout of the buffer select out of the
+  // pair adders.
   logic signed [15:0] read_re;
   logic signed [15:0] read_im;
   logic signed [15:0] held_re;
   logic signed [15:0] held_im;
 
-  assign read_re = work_buffer ? port0_data[1][31:16] : port0_data[0][31:16];
-  assign read_im = work_buffer ? port0_data[1][15:0] : port0_data[0][15:0];
-
   always_ff @(posedge clk) begin
+    read_re <= work_buffer ? port0_data[1][31:16] : port0_data[0][31:16];
+    read_im <= work_buffer ? port0_data[1][15:0] : port0_data[0][15:0];
     held_re <= read_re;
     held_im <= read_im;
   end
@@ -300,8 +305,8 @@ module fft_engine (
   logic load_ab;
   logic load_cd;
 
-  assign load_ab = transforming && (radix4 ? (read_count[2:0] == 3'd4) : (read_count[1:0] == 2'd0));
-  assign load_cd = transforming && radix4 && (read_count[2:0] == 3'd6);
+  assign load_ab = transforming && (radix4 ? (read_count[2:0] == 3'd5) : (read_count[1:0] == 2'd1));
+  assign load_cd = transforming && radix4 && (read_count[2:0] == 3'd7);
 
   logic               ab_clk;
   logic               cd_clk;
@@ -342,7 +347,7 @@ module fft_engine (
     d_im <= pair_difference_im;
   end
 
-  // Decode the butterfly outputs, which trail the reads by 7 or 5 cycles
+  // Decode the butterfly outputs
   logic       alu_slot;
   logic [1:0] alu_k;
   logic [4:0] alu_butterfly;
@@ -471,28 +476,28 @@ module fft_engine (
   );
 
   // Carry the fill write address alongside the rotator
-  logic [4:0]      fill_tag_valid;
-  logic [4:0]      fill_tag_buffer;
-  logic [4:0][8:0] fill_tag_address;
+  logic [3:0]      fill_tag_valid;
+  logic [3:0]      fill_tag_buffer;
+  logic [3:0][8:0] fill_tag_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_tag_valid <= 5'd0;
+      fill_tag_valid <= 4'd0;
     end else if (flush) begin
-      fill_tag_valid <= 5'd0;
+      fill_tag_valid <= 4'd0;
     end else begin
-      fill_tag_valid <= {fill_tag_valid[3:0], fill_take};
+      fill_tag_valid <= {fill_tag_valid[2:0], fill_take};
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_tag_buffer  <= {fill_tag_buffer[3:0], fill_buffer};
-    fill_tag_address <= {fill_tag_address[3:0], fill_address};
+    fill_tag_buffer  <= {fill_tag_buffer[2:0], fill_buffer};
+    fill_tag_address <= {fill_tag_address[2:0], fill_address};
   end
 
-  assign fill_write         = fill_tag_valid[4];
-  assign fill_write_buffer  = fill_tag_buffer[4];
-  assign fill_write_address = fill_tag_address[4];
+  assign fill_write         = fill_tag_valid[3];
+  assign fill_write_buffer  = fill_tag_buffer[3];
+  assign fill_write_address = fill_tag_address[3];
 
   // Drive port 0 of each buffer
   logic [1:0] read_here;

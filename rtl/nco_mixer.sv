@@ -74,44 +74,72 @@ module nco_mixer
     group_phase <= sample_phase;
   end
 
-  // Add the frequency word in two halves. The next group's first sample
-  // comes at least four cycles after the phase loads, and the sum is
-  // ready after two.
+  // Add the frequency word in two halves, then add the carry into the
+  // upper half. The next group's first sample comes at least four cycles
+  // after the phase loads, and the sum is ready after two.
   logic [16:0] phase_low_sum;
+  logic [15:0] phase_high_partial;
   logic [15:0] phase_high_sum;
 
   always_ff @(posedge clk) begin
     phase_low_sum <= {1'b0, group_phase[15:0]} + {1'b0, freq_word[15:0]};
-    phase_high_sum <= group_phase[31:16] + freq_word[31:16] + {15'd0, phase_low_sum[16]};
+    phase_high_partial <= group_phase[31:16] + freq_word[31:16];
+    phase_high_sum <= phase_high_partial + {15'd0, phase_low_sum[16]};
   end
 
   assign next_phase = {phase_high_sum, phase_low_sum[15:0]};
 
-  // Fold the quadrant step into the first iteration. The angle left after
-  // the quadrant step is never negative, so the first iteration always
-  // turns the same way and only the four sums below can result.
-  logic [1:0]         quadrant;
-  logic signed [17:0] sum;
-  logic signed [17:0] difference;
+  // Register the two sums that the quadrant step and the first iteration
+  // can produce, with the quadrant and the angle left after the first
+  // iteration. The angle is never negative after the quadrant step, so the
+  // first iteration always turns the same way.
+  logic                     stage_valid [0:ITERATIONS];
+  logic [1:0]               stage_branch [0:ITERATIONS];
+  logic                     stage_start [0:ITERATIONS];
+  logic signed [XY_BITS-1:0] stage_x [1:ITERATIONS];
+  logic signed [XY_BITS-1:0] stage_y [1:ITERATIONS];
+  logic signed [17:0]       operand_sum;
+  logic signed [17:0]       operand_difference;
+  logic [1:0]               operand_quadrant;
+  logic [15:0]              operand_angle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid[0] <= 1'b0;
+      stage_branch[0] <= 2'd0;
+      stage_start[0] <= 1'b0;
+    end else begin
+      stage_valid[0] <= in_valid;
+      stage_branch[0] <= in_branch;
+      stage_start[0] <= in_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_sum <= 18'(signed'(in_i)) + 18'(signed'(in_q));
+    operand_difference <= 18'(signed'(in_q)) - 18'(signed'(in_i));
+    operand_quadrant <= sample_phase[31:30];
+    operand_angle <= {~sample_phase[29], sample_phase[28:14]};
+  end
+
+  // Apply the quadrant. Quadrants 1 to 3 need the negated sums, and I - Q
+  // is the negated difference.
   logic signed [17:0] negated_sum;
   logic signed [17:0] negated_difference;
   logic signed [17:0] first_x;
   logic signed [17:0] first_y;
 
-  assign quadrant = sample_phase[31:30];
-  assign sum = 18'(signed'(in_i)) + 18'(signed'(in_q));
-  assign difference = 18'(signed'(in_q)) - 18'(signed'(in_i));
-  assign negated_sum = -18'(signed'(in_i)) - 18'(signed'(in_q));
-  assign negated_difference = 18'(signed'(in_i)) - 18'(signed'(in_q));
+  assign negated_sum = -operand_sum;
+  assign negated_difference = -operand_difference;
 
   always_comb begin
-    case (quadrant)
+    case (operand_quadrant)
       2'd0: begin
-        first_x = sum;
-        first_y = difference;
+        first_x = operand_sum;
+        first_y = operand_difference;
       end
       2'd1: begin
-        first_x = difference;
+        first_x = operand_difference;
         first_y = negated_sum;
       end
       2'd2: begin
@@ -120,27 +148,21 @@ module nco_mixer
       end
       default: begin
         first_x = negated_difference;
-        first_y = sum;
+        first_y = operand_sum;
       end
     endcase
   end
 
   // Register the first iteration
-  logic                     stage_valid [1:ITERATIONS];
-  logic [1:0]               stage_branch [1:ITERATIONS];
-  logic                     stage_start [1:ITERATIONS];
-  logic signed [XY_BITS-1:0] stage_x [1:ITERATIONS];
-  logic signed [XY_BITS-1:0] stage_y [1:ITERATIONS];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid[1] <= 1'b0;
       stage_branch[1] <= 2'd0;
       stage_start[1] <= 1'b0;
     end else begin
-      stage_valid[1] <= in_valid;
-      stage_branch[1] <= in_branch;
-      stage_start[1] <= in_start;
+      stage_valid[1] <= stage_valid[0];
+      stage_branch[1] <= stage_branch[0];
+      stage_start[1] <= stage_start[0];
     end
   end
 
@@ -155,35 +177,41 @@ module nco_mixer
     localparam int Z_BITS = angle_bits(iteration);
     localparam int NEXT_Z_BITS = angle_bits(iteration + 1);
 
+    logic signed [Z_BITS-1:0] previous_z;
     logic signed [Z_BITS-1:0] z;
-    logic                     turn_positive;
+    logic                     turn_x_positive;
     logic signed [XY_BITS-1:0] x_shifted;
     logic signed [XY_BITS-1:0] y_shifted;
     logic signed [XY_BITS-1:0] next_x;
     logic signed [XY_BITS-1:0] next_y;
 
-    // Take the angle of the previous stage
+    // Take the angle of the previous stage. The x update gets its own
+    // copy of the turn, stored inverted so that it is not merged with the
+    // sign bit, because one bit driving all three updates is too slow.
     if (iteration == 1) begin : g_first_angle
-      always_ff @(posedge clk) begin
-        z <= {~sample_phase[29], sample_phase[28:14]};
-      end
+      assign previous_z = operand_angle;
     end else begin : g_later_angle
-      always_ff @(posedge clk) begin
-        z <= g_iteration[iteration - 1].g_angle_step.next_z;
-      end
+      assign previous_z = g_iteration[iteration - 1].g_angle_step.next_z;
+    end
+
+    always_ff @(posedge clk) begin
+      z <= previous_z;
+      turn_x_positive <= !previous_z[Z_BITS-1];
     end
 
     // Rotate toward zero angle
-    assign turn_positive = !z[Z_BITS-1];
     assign x_shifted = stage_x[iteration] >>> iteration;
     assign y_shifted = stage_y[iteration] >>> iteration;
 
     always_comb begin
-      if (turn_positive) begin
+      if (turn_x_positive) begin
         next_x = stage_x[iteration] + y_shifted;
-        next_y = stage_y[iteration] - x_shifted;
       end else begin
         next_x = stage_x[iteration] - y_shifted;
+      end
+      if (!z[Z_BITS-1]) begin
+        next_y = stage_y[iteration] - x_shifted;
+      end else begin
         next_y = stage_y[iteration] + x_shifted;
       end
     end
@@ -196,7 +224,7 @@ module nco_mixer
       assign wide_angle = (Z_BITS + 1)'(CORDIC_ANGLE[iteration]);
 
       always_comb begin
-        if (turn_positive) begin
+        if (!z[Z_BITS-1]) begin
           next_z = NEXT_Z_BITS'(z - wide_angle);
         end else begin
           next_z = NEXT_Z_BITS'(z + wide_angle);
