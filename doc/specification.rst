@@ -268,7 +268,9 @@ side leaves both pointers as they are. The level of that reset crosses to the
 other side through a ``sync_2ff``. While the lane side is in reset, the core side
 steps its read pointer one word a cycle up to the synchronized write pointer,
 and the deskew drops what it reads. Both pointers are cleared, synchronously,
-only while both sides are in reset.
+only while both sides are in reset. Words that find the buffer full from the
+start of a core reset until the first word written after it are dropped
+without an overflow report, because the core discards them anyway.
 
 Deskew
 ~~~~~~
@@ -287,15 +289,19 @@ no sticky status bit.
 
 Once aligned, ``frame_start`` must be set in all four words of a group or in
 none. A mismatch, an overflow, a lane reset or a lane that holds more than 8
-words while another holds none ends the alignment. The deskew then sets the
+words (counted between groups, the head word included) while another holds
+none ends the alignment, and cuts the group in progress. The deskew then sets the
 matching sticky status bit, pulses ``align_lost`` and searches again.
 
 Deskew latency is counted from the lane clock edge that writes the latest
 lane's frame-start word to the core clock edge that loads the last of the four
 aligned samples into the mixer's input register (the deskew's output
 register). It is at most 8 core cycles: up to 2 cycles to the first
-synchronizer stage, 1 to the second, 1 to load lane 0 and 3 more for lanes 1
-to 3.
+synchronizer stage, 1 to the second, 1 into the deskew's head register, 1 to
+load lane 0 and 3 more for lanes 1 to 3. The head register keeps every
+crossing path within its 6.5 ns bound, because all decisions start from it.
+It uses the one cycle of margin, so no further register may stand between
+the synchronizer and the mixer.
 
 Clocks and resets
 -----------------

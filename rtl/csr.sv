@@ -63,15 +63,40 @@ module csr (
     end
   end
 
-  // Decode the held address
+  // Capture the held request
+  // The APB side holds these fields while the request is high, and they
+  // enter the core here with no logic in front, so that the decode below
+  // starts from core registers and the crossing path stays short.
   typedef enum logic [1:0] {
     IDLE,
+    DECODE,
     LEAK_WAIT,
     ACKNOWLEDGE
   } state_t;
 
-  state_t     state;
-  logic       take;
+  state_t      state;
+  logic        take;
+  logic        request_clk;
+  logic        request_write;
+  logic [11:2] request_address;
+  logic [31:0] request_data;
+
+  assign take = (state == IDLE) && armed && req_seen;
+
+  clock_gate u_request_gate (
+    .clk      (clk),
+    .enable   (take),
+    .scan_en  (scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write   <= req_write;
+    request_address <= req_addr[11:2];
+    request_data    <= req_wdata;
+  end
+
+  // Decode the captured address
   logic       leak_window;
   logic [7:0] word;
   logic       mapped;
@@ -80,13 +105,12 @@ module csr (
   logic       leak_start;
   logic       leak_done;
 
-  assign take            = (state == IDLE) && armed && req_seen;
-  assign leak_window     = (req_addr[11:10] == 2'b01);
-  assign word            = req_addr[9:2];
-  assign mapped          = (req_addr[11:10] == 2'b00) && (word <= 8'd9);
-  assign register_access = take && !leak_window;
-  assign register_write  = register_access && req_write && mapped;
-  assign leak_start      = take && leak_window;
+  assign leak_window     = (request_address[11:10] == 2'b01);
+  assign word            = request_address[9:2];
+  assign mapped          = (request_address[11:10] == 2'b00) && (word <= 8'd9);
+  assign register_access = (state == DECODE) && !leak_window;
+  assign register_write  = register_access && request_write && mapped;
+  assign leak_start      = (state == DECODE) && leak_window;
   assign leak_done       = (state == LEAK_WAIT) && leak_ack;
 
   // Note a request withdrawn during a memory access
@@ -114,12 +138,17 @@ module csr (
     end else begin
       case (state)
         IDLE: begin
-          if (register_access) begin
-            state <= ACKNOWLEDGE;
-            ack   <= 1'b1;
-          end else if (leak_start) begin
+          if (take) begin
+            state <= DECODE;
+          end
+        end
+        DECODE: begin
+          if (leak_window) begin
             state    <= LEAK_WAIT;
             leak_req <= 1'b1;
+          end else begin
+            state <= ACKNOWLEDGE;
+            ack   <= 1'b1;
           end
         end
         LEAK_WAIT: begin
@@ -143,21 +172,12 @@ module csr (
     end
   end
 
-  // Hold the memory access for the tracker
-  logic leak_clk;
-
-  clock_gate u_leak_gate (
-    .clk      (clk),
-    .enable   (leak_start),
-    .scan_en  (scan_en),
-    .gated_clk(leak_clk)
-  );
-
-  always_ff @(posedge leak_clk) begin
-    leak_write <= req_write;
-    leak_addr  <= word;
-    leak_wdata <= req_wdata;
-  end
+  // Present the memory access to the tracker
+  // The captured request holds until the handshake is back in IDLE, which
+  // covers the whole memory access.
+  assign leak_write = request_write;
+  assign leak_addr  = word;
+  assign leak_wdata = request_data;
 
   // Write the control register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -166,9 +186,9 @@ module csr (
       cfg_leak_adapt   <= 1'b0;
       cfg_timing_track <= 1'b0;
     end else if (register_write && (word == 8'd1)) begin
-      cfg_enable       <= req_wdata[0];
-      cfg_leak_adapt   <= req_wdata[1];
-      cfg_timing_track <= req_wdata[2];
+      cfg_enable       <= request_data[0];
+      cfg_leak_adapt   <= request_data[1];
+      cfg_timing_track <= request_data[2];
     end
   end
 
@@ -210,7 +230,7 @@ module csr (
     if (!rst_n) begin
       cfg_nco_freq <= '0;
     end else begin
-      cfg_nco_freq <= req_wdata;
+      cfg_nco_freq <= request_data;
     end
   end
 
@@ -220,9 +240,9 @@ module csr (
       cfg_leak_shift  <= 4'd4;
       cfg_eq_shift    <= 4'd15;
     end else begin
-      cfg_repetitions <= req_wdata[6:0];
-      cfg_leak_shift  <= req_wdata[11:8];
-      cfg_eq_shift    <= req_wdata[19:16];
+      cfg_repetitions <= request_data[6:0];
+      cfg_leak_shift  <= request_data[11:8];
+      cfg_eq_shift    <= request_data[19:16];
     end
   end
 
@@ -230,7 +250,7 @@ module csr (
     if (!rst_n) begin
       cfg_pilot_pattern <= '0;
     end else begin
-      cfg_pilot_pattern <= req_wdata[15:0];
+      cfg_pilot_pattern <= request_data[15:0];
     end
   end
 
@@ -238,17 +258,29 @@ module csr (
     if (!rst_n) begin
       cfg_gain_init <= 32'h4000_0000;
     end else begin
-      cfg_gain_init <= req_wdata;
+      cfg_gain_init <= request_data;
     end
   end
 
   // Set sticky status bits, an event winning over a clear
+  // A loss counts only when the deskew decided it with enable set. The
+  // deskew registers align_lost, so enable is delayed by one cycle to match,
+  // and clearing enable while aligned sends a lost packet without a bit.
   logic [6:0] sticky;
   logic [6:0] sticky_event;
   logic [6:0] sticky_clear;
+  logic       enable_before;
 
-  assign sticky_event = {align_lost, deskew_underflow, deskew_mismatch, lane_overflow};
-  assign sticky_clear = (register_write && (word == 8'd2)) ? req_wdata[6:0] : 7'd0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_before <= 1'b0;
+    end else begin
+      enable_before <= cfg_enable;
+    end
+  end
+
+  assign sticky_event = {align_lost && enable_before, deskew_underflow, deskew_mismatch, lane_overflow};
+  assign sticky_clear = (register_write && (word == 8'd2)) ? request_data[6:0] : 7'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -321,7 +353,7 @@ module csr (
       ack_rdata <= leak_write ? 32'd0 : leak_rdata;
       ack_error <= 1'b0;
     end else begin
-      ack_rdata <= (req_write || !mapped) ? 32'd0 : read_value;
+      ack_rdata <= (request_write || !mapped) ? 32'd0 : read_value;
       ack_error <= !mapped;
     end
   end

@@ -101,13 +101,27 @@ module lane_buffer (
   logic       write_attempt;
   logic       write_enable;
   logic       overflow;
+  logic       core_absent;
   logic [4:0] wr_binary;
 
   assign full          = (wr_gray == {~rd_gray_seen[4:3], rd_gray_seen[2:0]});
   assign write_attempt = lane_rst_n && !clear_pending_next;
   assign write_enable  = write_attempt && !full;
-  assign overflow      = write_attempt && full;
+  assign overflow      = write_attempt && full && !core_absent;
   assign wr_binary     = gray_to_binary(wr_gray);
+
+  // Keep a core reset's backlog out of the overflow report
+  // A buffer fills while the core is in reset, and it stays full on this
+  // side until the core's first reads cross back. A toggle made then would
+  // reach the core after its reset and set STATUS, so writes are dropped
+  // silently from the core reset until the first write goes through.
+  always_ff @(posedge lane_clk) begin
+    if (!core_running) begin
+      core_absent <= 1'b1;
+    end else if (write_enable) begin
+      core_absent <= 1'b0;
+    end
+  end
 
   // Step the write pointer and the overflow toggle
   always_ff @(posedge lane_clk) begin

@@ -23,22 +23,72 @@ module lane_deskew (
   output logic             invalid_sample
 );
 
+  // Move each lane's next word into its head register
+  // The head register is the first core flop behind the lane-clock
+  // storage, so the crossing path is the buffer's read multiplexer alone
+  // and every decision below starts from core registers. It costs one
+  // cycle: the worst deskew latency is now 8 core cycles, 2 to the first
+  // synchronizer stage, 1 to the second, 1 into the head, 1 to issue
+  // lane 0 and 3 more for lanes 1 to 3.
+  logic [3:0]       head_full;
+  logic [3:0][33:0] head_word;
+  logic [3:0]       head_take;
+  logic [3:0]       head_load;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_head
+    logic head_clk;
+
+    assign head_load[lane] = !lane_in_reset[lane] && (lane_count[lane] != 5'd0) &&
+                             (!head_full[lane] || head_take[lane]);
+
+    clock_gate u_head_gate (
+      .clk      (clk),
+      .enable   (head_load[lane]),
+      .scan_en  (scan_en),
+      .gated_clk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_word[lane] <= lane_word[lane];
+    end
+  end
+
+  // Drop the head of a lane in reset, since the buffer drains behind it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_full <= '0;
+    end else begin
+      head_full <= ~lane_in_reset & (head_load | (head_full & ~head_take));
+    end
+  end
+
+  assign lane_pop = head_load;
+
   // Classify each lane head
   // A searching lane drops its frame-start word once it holds more than
   // 8 words, since some other lane then has no frame start at its head.
-  logic [3:0] holds_word;
-  logic [3:0] head_start;
-  logic [3:0] holds_many;
-  logic [3:0] search_drop;
+  logic [3:0]      holds_word;
+  logic [3:0]      holds_any;
+  logic [3:0]      head_start;
+  logic [3:0][5:0] held;
+  logic [3:0]      holds_many;
+  logic [3:0]      search_drop;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign holds_word[lane]  = !lane_in_reset[lane] && (lane_count[lane] != 5'd0);
-    assign head_start[lane]  = holds_word[lane] && lane_word[lane][33];
-    assign holds_many[lane]  = !lane_in_reset[lane] && (lane_count[lane] > 5'd8);
-    assign search_drop[lane] = holds_word[lane] && (!lane_word[lane][33] || holds_many[lane]);
+    assign holds_word[lane]  = !lane_in_reset[lane] && head_full[lane];
+    assign head_start[lane]  = holds_word[lane] && head_word[lane][33];
+    assign held[lane]        = {1'b0, lane_count[lane]} + {5'd0, head_full[lane]};
+    assign holds_any[lane]   = !lane_in_reset[lane] && (held[lane] != 6'd0);
+    assign holds_many[lane]  = !lane_in_reset[lane] && (held[lane] > 6'd8);
+    assign search_drop[lane] = holds_word[lane] && (!head_word[lane][33] || holds_many[lane]);
   end
 
   // Decide search, group issue and loss
+  // Clearing enable while aligned is a loss too, so that every unit
+  // downstream flushes. The underflow test waits for the end of a group,
+  // because the last lanes of a group still hold its word, and with six
+  // samples of skew and a late pointer on lane 0 the earliest lane can then
+  // hold 9.
   logic [1:0] group_lane;
   logic       start_group;
   logic       searching;
@@ -55,19 +105,19 @@ module lane_deskew (
   assign acquire     = searching && (&head_start);
   assign group_opens = running && (group_lane == 2'd0) && (&holds_word);
   assign split_group = group_opens && (|head_start) && !(&head_start);
-  assign lane_lost   = running && ((|lane_in_reset) || ((|holds_many) && !(&holds_word)));
-  assign lose        = split_group || lane_lost || (running && (|lane_overflow));
+  assign lane_lost   = running && ((|lane_in_reset) || ((group_lane == 2'd0) && (|holds_many) && !(&holds_any)));
+  assign lose        = split_group || lane_lost || (running && (|lane_overflow)) || (aligned && !enable);
   assign issue       = acquire || (running && !lose && ((group_lane != 2'd0) || group_opens));
 
-  // Pop the issued lane, or drop words while searching or disabled
+  // Take the issued head, or drop heads while searching or disabled
   always_comb begin
-    lane_pop = '0;
+    head_take = '0;
     if (issue) begin
-      lane_pop[group_lane] = 1'b1;
+      head_take[group_lane] = 1'b1;
     end else if (!enable) begin
-      lane_pop = holds_word;
+      head_take = holds_word;
     end else if (searching) begin
-      lane_pop = search_drop;
+      head_take = search_drop;
     end
   end
 
@@ -91,10 +141,10 @@ module lane_deskew (
 
   always_comb begin
     case (group_lane)
-      2'd0:    issue_word = lane_word[0];
-      2'd1:    issue_word = lane_word[1];
-      2'd2:    issue_word = lane_word[2];
-      default: issue_word = lane_word[3];
+      2'd0:    issue_word = head_word[0];
+      2'd1:    issue_word = head_word[1];
+      2'd2:    issue_word = head_word[2];
+      default: issue_word = head_word[3];
     endcase
   end
 
