@@ -18,7 +18,7 @@ SDC      := constraints/func.sdc constraints/crossings.sdc
 SRAMS    := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT      := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef $(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: all kit synth floorplan pdn place cts groute check-floorplan early clean FORCE
+.PHONY: all kit synth floorplan pdn place cts groute check-floorplan early clock-report ci-flow clean FORCE
 
 all: groute
 
@@ -63,8 +63,8 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan.hash | $(BUILD)/logs
 $(BUILD)/3_pdn.odb: $(BUILD)/stamps/pdn.hash | $(BUILD)/logs
 	PREVIOUS_ODB=$(BUILD)/2_floorplan.odb STAGE_ODB=$@ $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/3_pdn.log
 
-$(BUILD)/4_place.odb: $(BUILD)/stamps/place.hash | $(BUILD)/logs
-	PREVIOUS_ODB=$(BUILD)/3_pdn.odb STAGE_ODB=$@ $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/4_place.log
+$(BUILD)/4_place.odb: $(BUILD)/stamps/place.hash | $(BUILD)/logs $(BUILD)/reports
+	PREVIOUS_ODB=$(BUILD)/3_pdn.odb STAGE_ODB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/4_place.log
 	STAGE_ODB=$@ $(OPENROAD) flow/check_stage.tcl 2>&1 | tee -a $(BUILD)/logs/4_place.log
 
 $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.hash | $(BUILD)/logs $(BUILD)/reports
@@ -81,6 +81,32 @@ check-floorplan: $(BUILD)/4_place.odb
 
 early: $(BUILD)/4_place.odb
 	signoff run signoff/molasse_evm.toml --early $(BUILD)/4_place.odb
+
+# Insertion delay and skew of every clock at both corners
+clock-report: $(BUILD)/5_cts.odb | $(BUILD)/reports
+	status=0; \
+	for corner in slow fast; do \
+	  CLOCK_ODB=$(BUILD)/5_cts.odb CLOCK_CORNER=$$corner CLOCK_REPORT=$(BUILD)/reports/clock_$$corner.rpt \
+	    $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Flow in CI: through placement and its timing repair, then the floorplan
+# checks and the early sign-off on the placed database
+ci-flow: $(BUILD)/4_place.odb
+	$(MAKE) check-floorplan
+	signoff run signoff/molasse_evm.toml --early $(BUILD)/4_place.odb --out build/signoff/ci_flow
+
+# Checks of every landing
+ci: ci-function ci-model ci-flow
+
+ci-function:
+	signoff run signoff/molasse_evm.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+
+ci-model:
+	for name in inband guardband tracking; do \
+	  python3 model/molasse_model.py tests/cases/$$name || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD)

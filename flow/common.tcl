@@ -41,7 +41,10 @@ proc load_stage {odb} {
 proc free_scan_enable {} {
   set scan_enable [get_ports scan_en]
   unset_case_analysis $scan_enable
-  set_input_delay -clock core_clk 0.0 $scan_enable
+
+  # Count from the registers' mean clock arrival like the other ports, or
+  # the tree's whole latency shows up as a hold miss on every scan flop
+  set_input_delay {*}[at_mean_arrival core_clk] 0.0 $scan_enable
 
   # Bound scan_en by the test period instead of the core period. The tester
   # changes it on the 50 ns test clock with 40% of the period as its port
@@ -127,4 +130,64 @@ proc find_instance {name} {
     error "flow: no instance $name"
   }
   return $inst
+}
+
+# Unit of an instance: the top-level instance that holds it
+proc unit_of {name} {
+  set name [string map {\\ ""} $name]
+  regexp {^([^./]+)} $name -> unit
+  return $unit
+}
+
+# Write setup slack per path group and per unit, and the worst paths grouped
+# by the unit of their endpoint
+proc report_setup_by_unit {file count} {
+  set report [open $file w]
+  puts $report [format "%-12s %9s %11s %9s" group WNS TNS failing]
+  foreach group [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] {{path delay} asynchronous}] {
+    set paths [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    set tns 0.0
+    foreach path $paths { set tns [expr {$tns + [$path slack]}] }
+    set worst [expr {[llength $paths] ? [[lindex $paths 0] slack] : 0.0}]
+    puts $report [format "%-12s %9.3f %11.2f %9d" $group [sta::time_sta_ui $worst] [sta::time_sta_ui $tns] [llength $paths]]
+  }
+
+  # Failing endpoints by unit
+  set failing {}
+  set worst {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set unit [unit_of [get_full_name [$path pin]]]
+    dict incr failing $unit
+    if {![dict exists $worst $unit] || [$path slack] < [dict get $worst $unit]} {
+      dict set worst $unit [$path slack]
+    }
+  }
+  puts $report ""
+  puts $report [format "%-14s %9s %9s" unit WNS failing]
+  foreach unit [lsort [dict keys $failing]] {
+    puts $report [format "%-14s %9.3f %9d" $unit [sta::time_sta_ui [dict get $worst $unit]] [dict get $failing $unit]]
+  }
+
+  # Worst paths, one per endpoint, grouped by endpoint unit
+  set rows {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_full_name [[[$path path] start_path] pin]]
+    set end [get_full_name [$path pin]]
+    lappend rows [list [unit_of $end] [sta::time_sta_ui [$path slack]] [unit_of $start] $start $end]
+  }
+  set rows [lrange [lsort -real -index 1 $rows] 0 [expr {$count - 1}]]
+  puts $report ""
+  puts $report "$count worst paths by endpoint unit"
+  set previous ""
+  foreach row [lsort -index 0 $rows] {
+    lassign $row unit slack start_unit start end
+    if {$unit ne $previous} {
+      puts $report "$unit"
+      set previous $unit
+    }
+    puts $report [format "  %8.3f  %s -> %s" $slack $start $end]
+  }
+  close $report
+  puts "flow: setup by unit in $file\n[exec cat $file]"
 }

@@ -68,6 +68,11 @@ set macro_top_grid   6.9
 set macro_top_offset 0.8
 set macro_halo       2.0
 
+# The middle row's north halo ends four global-route rows above the macro
+# top, where the port 1 read data leaves the north faces and the first rows
+# are short of horizontal tracks
+set north_face_keepout 26.8
+
 # Pins: the south pitch is ten met2 tracks, the west pitch seven met3 tracks
 set south_pin_layer  met2
 set south_pin_pitch  4.6
@@ -89,9 +94,15 @@ set supply_pin_length 4.0
 set place_density    0.55
 set tap_distance     14
 
+# Timing repair after placement
+set repair_max_utilization 60
+
 # Trial clock tree
 set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
+set cts_macro_cluster_size     8
+set cts_macro_cluster_diameter 100
+set root_buffer_height 5.44
 
 # Routing
 set signal_layers    met1-met4

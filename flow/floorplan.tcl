@@ -43,10 +43,12 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
 # Rows start on the row grid from the die origin. Add or remove the fewest
 # rows that bring the north edge, where the north macro row sits flush,
 # within 0.25 um of the macro offset above a multiple of the macro grid.
+# The width then follows the height, to keep the aspect ratio.
 set rows [expr {round($core_height / $row_height)}]
 set first_row [expr {int(ceil($core_margin / $row_height))}]
 set found 0
-foreach extra {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+for {set step 0} {$step <= 50} {incr step} {
+  set extra [expr {$step % 2 ? ($step + 1) / 2 : -$step / 2}]
   set top [expr {($first_row + $rows + $extra) * $row_height}]
   set miss [expr {fmod($top - $macro_top_offset, $macro_top_grid)}]
   if {$miss < 0.25 || $miss > $macro_top_grid - 0.25} {
@@ -59,14 +61,15 @@ if {!$found} {
 }
 set rows [expr {$rows + $extra}]
 set core_height [expr {$rows * $row_height}]
+set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
 set core_bottom [expr {$first_row * $row_height}]
 set core_top [expr {$core_bottom + $core_height}]
 set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_right [expr {$core_left + $core_width}]
 set die_width [expr {$core_right + $core_margin}]
 set die_height [expr {$core_top + $core_margin}]
-puts [format "floorplan: %+d rows, north edge %.2f um off the macro grid" \
-  $extra [expr {$miss > 1 ? $miss - $macro_top_grid : $miss}]]
+puts [format "floorplan: %+d rows, core %.2f x %.2f um, north edge %.2f um off the macro grid" \
+  $extra $core_width $core_height [expr {$miss > 1 ? $miss - $macro_top_grid : $miss}]]
 initialize_floorplan -site $site \
   -die_area [list 0 0 [format %.3f $die_width] [format %.3f $die_height]] \
   -core_area [list [format %.3f $core_left] [format %.3f $core_bottom] [format %.3f $core_right] [format %.3f $core_top]]
@@ -137,9 +140,10 @@ foreach row [list $middle_macros $north_macros] {
   set west $core_left
   foreach macro $row {
     lassign $macro inst left bottom right top
+    set north_halo [expr {$row eq $middle_macros ? $north_face_keepout : $macro_halo}]
     odb::dbBlockage_create $block \
       [expr {round(($left - $macro_halo) * $dbu)}] [expr {round(($bottom - $macro_halo) * $dbu)}] \
-      [expr {round(($right + $macro_halo) * $dbu)}] [expr {round(min($top + $macro_halo, $core_top) * $dbu)}]
+      [expr {round(($right + $macro_halo) * $dbu)}] [expr {round(min($top + $north_halo, $core_top) * $dbu)}]
     set channel [odb::dbBlockage_create $block \
       [expr {round($west * $dbu)}] [expr {round($bottom * $dbu)}] \
       [expr {round(($left - $macro_halo) * $dbu)}] [expr {round($top * $dbu)}]]
@@ -214,6 +218,37 @@ foreach bterm [$block getBTerms] {
 }
 if {$unplaced} {
   error "floorplan: $unplaced ports unplaced"
+}
+
+# Cut the rows under the north keep-out of the middle row, so that tapcell
+# puts no tap inside it, where check_placement would fail it (DPL-0004)
+foreach macro $middle_macros {
+  lassign $macro inst left bottom right top
+  set west [expr {round(($left - $macro_halo) * $dbu)}]
+  set east [expr {round(($right + $macro_halo) * $dbu)}]
+  set south [expr {round($top * $dbu)}]
+  set north [expr {round(($top + $north_face_keepout) * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $north || [$box yMax] <= $south || [$box xMax] <= $west || [$box xMin] >= $east} continue
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set row_west [$box xMin]
+    set row_east [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set sites [expr {($west - $row_west) / $spacing}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_west $y $orient HORIZONTAL $sites $spacing
+    }
+    set start [expr {$row_west + (($east - $row_west + $spacing - 1) / $spacing) * $spacing}]
+    set sites [expr {($row_east - $start) / $spacing}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $sites $spacing
+    }
+  }
 }
 
 # Tap cells

@@ -75,8 +75,18 @@ foreach inst $drivers {
   $inst setDoNotTouch 1
 }
 detailed_placement
+
+# Report before timing repair
+report_design_area
+report_worst_slack -max
+report_tns
+
+# Repair setup at both corners, which binds at the slow one
+estimate_parasitics -placement
+repair_timing -setup -max_utilization $repair_max_utilization
+detailed_placement
 global_connect
-check_placement
+check_placement -verbose -report_file_name $::env(REPORT_DIR)/place_check.rpt
 check_macros
 check_supplies
 
@@ -86,5 +96,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
+estimate_parasitics -placement
+report_setup_by_unit $::env(REPORT_DIR)/place_setup.rpt 20
 
 save_stage $::env(STAGE_ODB)

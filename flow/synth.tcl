@@ -22,8 +22,10 @@ puts "synth: reading [llength $::env(RTL_FILES)] RTL files"
 yosys read_slang --ignore-assertions --no-implicit-memories --keep-hierarchy --top $top {*}$::env(RTL_FILES)
 yosys hierarchy -check -top $top
 
-# Map each module with its hierarchy kept
-yosys synth -top $top
+# Map each module with its hierarchy kept. Multipliers are Booth encoded and
+# carry chains built as Kogge-Stone prefix trees. Skip the generic ABC pass,
+# because the Liberty mapping of its output left the tracker 1.5 ns slower.
+yosys synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v
 
 # Map the ROMs that opt recovers after synth's own memory pass
 yosys memory_map

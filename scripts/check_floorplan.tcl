@@ -102,15 +102,22 @@ foreach {name channel} $north_row {
 set row_macros [expr {([llength $middle_row] + [llength $north_row]) / 2}]
 result "macro count" [expr {[llength $macros] == $row_macros}] "[llength $macros] macros, $row_macros in the rows"
 
-# Keep-outs: a hard blockage over each macro and its halo, no cell inside it
+# Keep-outs: a hard blockage over each macro and its halo, no cell inside it.
+# The middle row's halo reaches further north, over its port 1 pins.
 set halo [expr {round($macro_halo * $dbu)}]
+set middle_names {}
+foreach {name channel} $middle_row { lappend middle_names $name.u_macro }
 foreach inst $macros {
   set box [$inst getBBox]
+  set north_halo $halo
+  if {[string map {\\ ""} [$inst getName]] in $middle_names} {
+    set north_halo [expr {round($north_face_keepout * $dbu)}]
+  }
   set covered 0
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
     if {![$blockage isSoft] && [$area xMin] <= [$box xMin] - $halo && [$area yMin] <= max([$box yMin] - $halo, [$core yMin])
-        && [$area xMax] >= [$box xMax] + $halo && [$area yMax] >= min([$box yMax] + $halo, [$core yMax])} {
+        && [$area xMax] >= [$box xMax] + $halo && [$area yMax] >= min([$box yMax] + $north_halo, [$core yMax])} {
       set covered 1
     }
   }
@@ -119,12 +126,13 @@ foreach inst $macros {
     if {[[$other getMaster] isBlock]} continue
     set cell [$other getBBox]
     if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo
-        && [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+        && [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $north_halo} {
       incr intruders
     }
   }
   result "keep-out [$inst getName]" [expr {$covered && !$intruders}] \
-    "blockage [expr {$covered ? "present" : "missing"}], $intruders cells inside the halo"
+    [format "blockage %s to %.1f um north, %d cells inside it" [expr {$covered ? "present" : "missing"}] \
+      [um $north_halo] $intruders]
 }
 set soft 0
 foreach blockage [$block getBlockages] {
