@@ -12,9 +12,11 @@ module molasse_evm_tb;
   localparam logic [11:0] ADDR_REPETITION    = 12'h010;
   localparam logic [11:0] ADDR_PILOT_PATTERN = 12'h014;
   localparam logic [11:0] ADDR_GAIN_INIT     = 12'h018;
+  localparam logic [11:0] ADDR_TIMING        = 12'h01C;
   localparam logic [11:0] ADDR_DROP_COUNT    = 12'h020;
   localparam logic [11:0] ADDR_INVALID_COUNT = 12'h024;
   localparam logic [11:0] ADDR_UNMAPPED      = 12'h0F0;
+  localparam logic [11:0] ADDR_LEAK_MEMORY   = 12'h400;
 
   localparam logic [31:0] ID_VALUE = 32'h4D45_0100;
 
@@ -27,6 +29,13 @@ module molasse_evm_tb;
   localparam int DESKEW_CYCLES_LIMIT = 8;
   localparam int APB_TIMEOUT_CYCLES  = 200;
   localparam int FIFO_WORDS          = 32;
+  localparam int WRITE_EFFECT_CYCLES = 16;
+  localparam int QUIET_CYCLES        = 3000;
+
+  // A lane this many samples ahead of the latest one already holds that many
+  // words, so the 8 written during a minimum-length core reset and the 2 or 3
+  // of the pointer crossings can fill its 16 entries.
+  localparam int LEAD_TO_FILL        = 3;
 
   localparam int OVERRIDE_DROP_VALID  = 1;
   localparam int OVERRIDE_ZERO_SAMPLE = 2;
@@ -137,6 +146,27 @@ module molasse_evm_tb;
   function automatic void note(string text);
     $display("[%0t] %s", $time, text);
   endfunction
+
+  function automatic void finish_run();
+    $display("[%0t] bench: %0d checks passed, %0d failed", $time, checks_passed, checks_failed);
+    if (checks_failed == 0 && checks_passed > 0)
+      $display("BENCH PASS");
+    else begin
+      foreach (failures[i])
+        $display("  failed: %s", failures[i]);
+      $display("BENCH FAIL: %0d of %0d checks failed in test %s", checks_failed, checks_passed + checks_failed, test_name);
+    end
+    $finish;
+  endfunction
+
+  // End the run when a wait times out, because every later step would only wait again
+  task automatic require(bit condition, string what);
+    check(condition, what);
+    if (!condition) begin
+      finish_run();
+      wait (1'b0);
+    end
+  endtask
 
   // Case data
   logic [33:0] lane_words [$];
@@ -337,6 +367,16 @@ module molasse_evm_tb;
       drive_lane_word(lane);
   end
 
+  function automatic logic [3:0] lanes_that_can_fill();
+    int latest;
+    latest = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_skew[lane] > latest)
+        latest = lane_skew[lane];
+    for (int lane = 0; lane < 4; lane++)
+      lanes_that_can_fill[lane] = latest - lane_skew[lane] >= LEAD_TO_FILL;
+  endfunction
+
   // Start the case on every lane, each after its own pre-roll
   task automatic start_lanes();
     longint latest;
@@ -381,6 +421,7 @@ module molasse_evm_tb;
   int          sequence_gap_total = 0;
   int          sequence_gap_errors = 0;
   int          packets_seen = 0;
+  longint      last_word_edge = 0;
 
   typedef struct {
     int          packet_type;
@@ -455,11 +496,11 @@ module molasse_evm_tb;
       deskew_errors++;
   endfunction
 
+  // Compare a packet with the model's or with the recorded run, sequence number aside
   function automatic void compare_packet();
     int          index;
-    int          start;
     bit          same;
-    logic [32:0] want;
+    logic [32:0] want [$];
     logic [32:0] got;
     index = int'(packet_words[0][15:0] - base_sequence);
     if (index >= compare_limit) begin
@@ -471,39 +512,38 @@ module molasse_evm_tb;
       packets_compared++;
       return;
     end
-    same = 1'b1;
+
+    // Pick the reference
     if (reference_mode == 2) begin
-      if (!recorded_words.exists(index) || recorded_words[index].size() != packet_words.size())
-        same = 1'b0;
-      else
-        foreach (packet_words[i])
-          if (packet_words[i] != recorded_words[index][i])
-            same = 1'b0;
+      if (recorded_words.exists(index))
+        want = recorded_words[index];
     end else begin
       if (index >= expected_start.size()) begin
         packets_beyond++;
         return;
       end
-      start = expected_start[index];
-      if (expected_length[index] != packet_words.size())
-        same = 1'b0;
-      else
-        foreach (packet_words[i]) begin
-          want = expected_words[start + i];
-          got = packet_words[i];
-          if (i == 0) begin
-            want[15:0] = 16'd0;
-            got[15:0] = 16'd0;
-          end
-          if (want != got) begin
-            same = 1'b0;
-            if (mismatch_prints < 12) begin
-              mismatch_prints++;
-              note($sformatf("stream: packet %0d word %0d is %09h, expected %09h", index, i, got, want));
-            end
+      for (int i = 0; i < expected_length[index]; i++)
+        want.push_back(expected_words[expected_start[index] + i]);
+    end
+
+    same = want.size() == packet_words.size();
+    if (!same)
+      note($sformatf("stream: packet %0d has %0d words, expected %0d", index, packet_words.size(), want.size()));
+    else
+      foreach (packet_words[i]) begin
+        got = packet_words[i];
+        if (i == 0) begin
+          want[i][15:0] = 16'd0;
+          got[15:0] = 16'd0;
+        end
+        if (want[i] != got) begin
+          same = 1'b0;
+          if (mismatch_prints < 12) begin
+            mismatch_prints++;
+            note($sformatf("stream: packet %0d word %0d is %09h, expected %09h", index, i, got, want[i]));
           end
         end
-    end
+      end
     packets_compared++;
     if (!same)
       packets_mismatched++;
@@ -550,7 +590,10 @@ module molasse_evm_tb;
     int length;
     if (packet_words.size() == 0)
       packet_edge = edge_index;
+    last_word_edge = edge_index;
     packet_words.push_back(word);
+    if (packet_words.size() == 1 && word[31:28] == 4'd1)
+      -> symbol_header_taken;
     length = packet_length(packet_words[0][31:28]);
     if (length == 0) begin
       framing_errors++;
@@ -573,6 +616,8 @@ module molasse_evm_tb;
       packet_words.delete();
     end
   endfunction
+
+  event symbol_header_taken;
 
   always @(negedge rst_core_n) begin
     core_reset_since_sample = 1'b1;
@@ -659,7 +704,9 @@ module molasse_evm_tb;
     bit          ended;
     int          cycles;
     apb_access(1'b1, address, data, read_data, error, ended, cycles);
-    if (!ended || error)
+    if (!ended)
+      require(1'b0, $sformatf("APB write to %03h ends within %0d cycles", address, APB_TIMEOUT_CYCLES));
+    if (error)
       check(1'b0, $sformatf("APB write of %08h to %03h ends without error (ended %0d, pslverr %0d)", data, address, ended, error));
   endtask
 
@@ -668,7 +715,9 @@ module molasse_evm_tb;
     bit ended;
     int cycles;
     apb_access(1'b0, address, 32'd0, data, error, ended, cycles);
-    if (!ended || error)
+    if (!ended)
+      require(1'b0, $sformatf("APB read of %03h ends within %0d cycles", address, APB_TIMEOUT_CYCLES));
+    if (error)
       check(1'b0, $sformatf("APB read of %03h ends without error (ended %0d, pslverr %0d)", address, ended, error));
   endtask
 
@@ -708,6 +757,9 @@ module molasse_evm_tb;
   // Replay the case from its frame start and compare the packets that follow
   task automatic start_case(int limit, int mode);
     apb_write(ADDR_CONTROL, 32'd0);
+
+    // Let the tracker finish what it began before the leakage memory is rewritten
+    wait_stream_idle(QUIET_CYCLES, "before the configuration");
     apply_config();
     compare_on = 1'b0;
     compare_limit = limit;
@@ -725,7 +777,7 @@ module molasse_evm_tb;
     deadline = $realtime + timeout_ns;
     while (!compare_on && $realtime < deadline)
       @(posedge core_clk);
-    check(compare_on, {what, ": alignment acquired packet arrives"});
+    require(compare_on, {what, ": alignment acquired packet arrives"});
   endtask
 
   task automatic wait_packets(int count, real timeout_ns, string what);
@@ -733,10 +785,10 @@ module molasse_evm_tb;
     int  mismatched_before;
     deadline = $realtime + timeout_ns;
     mismatched_before = packets_mismatched;
-    while ((!compare_on || packets_compared < count) && $realtime < deadline)
+    while ((!compare_on || packets_compared < count) && packets_mismatched == mismatched_before && $realtime < deadline)
       @(posedge core_clk);
-    check(compare_on && packets_compared >= count, $sformatf("%s: %0d packets arrive (got %0d)", what, count, packets_compared));
-    check(packets_mismatched == 0, $sformatf("%s: packets are bit-exact (%0d differ)", what, packets_mismatched));
+    require(packets_mismatched == mismatched_before, $sformatf("%s: packets are bit-exact (%0d differ)", what, packets_mismatched - mismatched_before));
+    require(compare_on && packets_compared >= count, $sformatf("%s: %0d packets arrive (got %0d)", what, count, packets_compared));
   endtask
 
   function automatic int count_events(int packet_type, int from_index);
@@ -753,7 +805,7 @@ module molasse_evm_tb;
     deadline = $realtime + timeout_ns;
     while (count_events(packet_type, from_index) == 0 && $realtime < deadline)
       @(posedge core_clk);
-    check(count_events(packet_type, from_index) > 0, {what, $sformatf(": type-%0d packet arrives", packet_type)});
+    require(count_events(packet_type, from_index) > 0, {what, $sformatf(": type-%0d packet arrives", packet_type)});
   endtask
 
   function automatic real case_time_ns();
@@ -783,6 +835,72 @@ module molasse_evm_tb;
     check(sequence_gap_errors == 0, $sformatf("%s: sequence numbers are consecutive (%0d gaps)", what, sequence_gap_errors));
   endtask
 
+  function automatic void leak_config(ref logic [31:0] written [int]);
+    for (int i = 0; i + 1 < config_pairs.size(); i += 2)
+      if (config_pairs[i][11:0] >= ADDR_LEAK_MEMORY)
+        written[(config_pairs[i][11:0] - ADDR_LEAK_MEMORY) / 4] = config_pairs[i + 1];
+  endfunction
+
+  // Read back the leakage memory, where adaptation keeps L within its limits
+  task automatic check_leak_memory(bit adapting);
+    logic [31:0] written [int];
+    logic [31:0] value;
+    logic [31:0] limit;
+    int          wrong;
+    leak_config(written);
+    wrong = 0;
+    for (int word = 0; word < 128; word++) begin
+      if (!written.exists(word) || (adapting && word < 64 && !written.exists(word + 64)))
+        continue;
+      apb_read(ADDR_LEAK_MEMORY + 12'(4 * word), value);
+      if (adapting && word < 64) begin
+        limit = written[word + 64];
+        if (!(leak_within(value[31:16], limit[30:16]) && leak_within(value[15:0], limit[14:0])))
+          wrong++;
+      end else if (value != written[word])
+        wrong++;
+    end
+    if (adapting)
+      check(wrong == 0, $sformatf("leakage memory holds its limits, with every adapted L within them (%0d words wrong)", wrong));
+    else
+      check(wrong == 0, $sformatf("leakage memory holds the written words (%0d wrong)", wrong));
+  endtask
+
+  function automatic bit leak_within(logic signed [15:0] leak, logic [14:0] limit);
+    return leak <= $signed({1'b0, limit}) && leak >= -$signed({1'b0, limit});
+  endfunction
+
+  // Rewrite each limit word with its own value and read the words back while
+  // the tracker works. The packets must stay bit-exact, because every APB
+  // access waits for an idle tracker.
+  bit leak_traffic_on = 1'b0;
+  bit leak_traffic_busy = 1'b0;
+  int leak_traffic_accesses = 0;
+  int leak_traffic_wrong = 0;
+
+  task automatic leak_traffic(bit adapting);
+    logic [31:0] written [int];
+    logic [31:0] value;
+    int          word;
+    leak_config(written);
+    if (written.size() < 128)
+      return;
+    leak_traffic_busy = 1'b1;
+    for (int round = 0; leak_traffic_on; round++) begin
+      word = 64 + (round * 7) % 64;
+      apb_write(ADDR_LEAK_MEMORY + 12'(4 * word), written[word]);
+      apb_read(ADDR_LEAK_MEMORY + 12'(4 * word), value);
+      if (value != written[word])
+        leak_traffic_wrong++;
+      apb_read(ADDR_LEAK_MEMORY + 12'(4 * (word - 64)), value);
+      if (adapting ? !(leak_within(value[31:16], written[word][30:16]) && leak_within(value[15:0], written[word][14:0]))
+                   : value != written[word - 64])
+        leak_traffic_wrong++;
+      leak_traffic_accesses += 3;
+    end
+    leak_traffic_busy = 1'b0;
+  endtask
+
   // Full case with bit-exact comparison of every expected packet
   task automatic run_full_case(bit measure_throughput);
     logic [31:0] value;
@@ -796,7 +914,20 @@ module molasse_evm_tb;
     events_before = events.size();
     start_case(expected_start.size(), 0);
     wait_acquired(200000.0, case_name);
+    if (!measure_throughput) begin
+      note("leakage memory: APB traffic while the tracker works");
+      leak_traffic_on = 1'b1;
+      fork
+        leak_traffic(control_value()[1]);
+      join_none
+    end
     wait_packets(expected_start.size(), case_time_ns(), $sformatf("%s, every expected packet", case_name));
+    if (!measure_throughput) begin
+      leak_traffic_on = 1'b0;
+      wait (!leak_traffic_busy);
+      check(leak_traffic_wrong == 0 && leak_traffic_accesses > 1000,
+            $sformatf("leakage memory reads right during the case (%0d accesses, %0d wrong)", leak_traffic_accesses, leak_traffic_wrong));
+    end
 
     // Events
     check(count_events(3, events_before) == 1 && events.size() > events_before && events[events_before].packet_index == 0,
@@ -834,8 +965,21 @@ module molasse_evm_tb;
     apb_read(ADDR_INVALID_COUNT, value);
     check(value[15:0] >= invalid_low && value[15:0] <= invalid_high,
           $sformatf("INVALID_COUNT %0d matches the case's invalid words (%0d to %0d)", value[15:0], invalid_low, invalid_high));
+    apb_read(ADDR_TIMING, value);
+    if (control_value() & 32'h4)
+      check(timing_within(value), $sformatf("TIMING holds offsets within -8 to +8 (%08h)", value));
+    else
+      check(value == 32'd0, $sformatf("TIMING stays zero without timing_track (%08h)", value));
+    check_leak_memory(control_value()[1]);
     check_stream_health(case_name);
   endtask
+
+  function automatic bit timing_within(logic [31:0] value);
+    for (int branch = 0; branch < 4; branch++)
+      if ($signed(value[8 * branch +: 8]) > 8 || $signed(value[8 * branch +: 8]) < -8)
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   // Lane reset in mid-traffic, then realignment on the next frame start
   task automatic lane_reset_case(int lane, real offset_ns);
@@ -875,6 +1019,117 @@ module molasse_evm_tb;
           $sformatf("%s: STATUS shows lost and underflow, no lane in reset, no overflow (%08h)", what, value));
     apb_write(ADDR_STATUS, 32'h0000_007F);
     check_register(ADDR_STATUS, 32'h0000_007F, 32'd0, {what, ": STATUS sticky bits clear on write"});
+  endtask
+
+  function automatic logic [31:0] control_value();
+    for (int i = config_pairs.size() - 2; i >= 0; i -= 2)
+      if (config_pairs[i][11:0] == ADDR_CONTROL)
+        return config_pairs[i + 1];
+    return 32'd1;
+  endfunction
+
+  function automatic longint latest_driven_sample();
+    longint latest;
+    latest = driven_sample[0];
+    for (int lane = 1; lane < 4; lane++)
+      if (driven_sample[lane] > latest)
+        latest = driven_sample[lane];
+    return latest;
+  endfunction
+
+  // Put a frame start on every lane at one case sample not yet driven
+  function automatic void force_frame_start(longint ahead);
+    longint sample;
+    sample = latest_driven_sample() + ahead;
+    for (int lane = 0; lane < 4; lane++)
+      overrides.push_back('{lane: lane, sample: sample, kind: OVERRIDE_FRAME_START});
+  endfunction
+
+  task automatic wait_stream_idle(int quiet_cycles, string what);
+    longint deadline;
+    deadline = core_edges + quiet_cycles + 10000;
+    while (core_edges - last_word_edge < quiet_cycles && core_edges < deadline)
+      @(posedge core_clk);
+    require(core_edges - last_word_edge >= quiet_cycles, $sformatf("%s: stream falls idle", what));
+  endtask
+
+  // Clear CONTROL.enable while aligned, which ends the alignment without a sticky bit
+  task automatic disable_case(string what);
+    logic [31:0] value;
+    int          events_before;
+    longint      first_edge;
+    longint      last_edge;
+    longint      stamp_edge;
+    events_before = events.size();
+    compare_on = 1'b0;
+    first_edge = core_edges;
+    apb_write(ADDR_CONTROL, 32'd0);
+    last_edge = core_edges;
+    wait_event(4, events_before, 3000.0 * core_period_ns, what);
+    for (int i = events_before; i < events.size(); i++)
+      if (events[i].packet_type == 4) begin
+        stamp_edge = events[i].epoch_edge + events[i].timestamp;
+        check(stamp_edge > first_edge && stamp_edge <= last_edge + WRITE_EFFECT_CYCLES,
+              $sformatf("%s: loss timestamp %0d follows the CONTROL write (%0d to %0d)", what, stamp_edge, first_edge, last_edge));
+        break;
+      end
+    apb_read(ADDR_STATUS, value);
+    check(value[6:0] == 7'd0 && !value[STATUS_ALIGNED],
+          $sformatf("%s: STATUS shows no sticky bit and not aligned (%08h)", what, value));
+  endtask
+
+  // Drop event packets on a full FIFO and count them in DROP_COUNT
+  task automatic event_drop_case();
+    logic [31:0] value;
+    logic [31:0] drops_before;
+    int          gap_before;
+    int          events_before;
+    int          rounds;
+    rounds = FIFO_WORDS / 4 + 1;
+
+    // End the alignment with a lone frame start and let every begun packet out
+    events_before = events.size();
+    compare_on = 1'b0;
+    overrides.push_back('{lane: 3, sample: latest_driven_sample() + 4, kind: OVERRIDE_FRAME_START});
+    wait_event(4, events_before, 40.0 * lane_period_ns, "backpressure, lone frame start");
+    wait_stream_idle(3000, "backpressure, alignment lost");
+    apb_read(ADDR_DROP_COUNT, drops_before);
+    gap_before = sequence_gap_total;
+    events_before = events.size();
+
+    // Acquire and lose the alignment with tready low, two 2-word packets a round
+    note($sformatf("backpressure: %0d acquire and loss rounds with tready low", rounds));
+    ready_mode = 2;
+    for (int round = 0; round < rounds; round++) begin
+      force_frame_start(4);
+      wait_ns(24.0 * lane_period_ns);
+      overrides.push_back('{lane: 0, sample: latest_driven_sample() + 4, kind: OVERRIDE_FRAME_START});
+      wait_ns(28.0 * lane_period_ns);
+    end
+    apb_read(ADDR_DROP_COUNT, value);
+    check(value[15:0] - drops_before[15:0] == 16'd2,
+          $sformatf("DROP_COUNT counts the two event packets that find the FIFO full (%0d to %0d)", drops_before[15:0], value[15:0]));
+
+    // Drain the FIFO, then one more acquisition shows the gap
+    ready_mode = 0;
+    repeat (2 * FIFO_WORDS) @(posedge core_clk);
+    wait_stream_idle(200, "event packets drained");
+    check(count_events(3, events_before) == rounds - 1 && count_events(4, events_before) == rounds - 1,
+          $sformatf("the FIFO delivers %0d acquired and %0d lost packets (got %0d and %0d)", rounds - 1, rounds - 1,
+                    count_events(3, events_before), count_events(4, events_before)));
+    for (int i = events_before + 1; i < events.size(); i++)
+      if (events[i].packet_type == events[i - 1].packet_type) begin
+        check(1'b0, "acquired and lost packets alternate");
+        break;
+      end
+    events_before = events.size();
+    force_frame_start(4);
+    wait_event(3, events_before, 40.0 * lane_period_ns, "acquisition after the drops");
+    check(sequence_gap_total - gap_before == 2,
+          $sformatf("sequence numbers skip the two dropped event packets (gap %0d)", sequence_gap_total - gap_before));
+    apb_read(ADDR_DROP_COUNT, value);
+    check(value[15:0] == sequence_gap_total, $sformatf("DROP_COUNT %0d equals the gap in sequence numbers %0d", value[15:0], sequence_gap_total));
+    overrides.delete();
   endtask
 
   // Tests
@@ -962,11 +1217,12 @@ module molasse_evm_tb;
     wait_packets(8, first_packets_ns(), "through the APB reset");
     check(count_events(4, events_before) == 0, "no alignment lost packet through the APB reset");
 
-    // Core reset alone in mid-traffic
-    note("resets: core reset alone in mid-traffic");
-    compare_on = 1'b0;
+    // Core reset alone while a symbol packet leaves
+    note("resets: core reset alone in mid-traffic, as a symbol packet leaves");
     apb_write(ADDR_NCO_FREQ, 32'h1234_5678);
     apb_write(ADDR_GAIN_INIT, 32'h2000_1000);
+    @(symbol_header_taken);
+    compare_on = 1'b0;
     @(posedge core_clk);
     wait_ns(core_period_ns * 0.37);
     assert_time = $realtime;
@@ -983,9 +1239,11 @@ module molasse_evm_tb;
     repeat (8) @(posedge pclk);
     check_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'd0, "CONTROL is back to its reset value");
     check_register(ADDR_NCO_FREQ, 32'hFFFF_FFFF, 32'd0, "NCO_FREQ is back to its reset value");
-    check_register(ADDR_REPETITION, 32'hFFFF_FFFF, 32'h0000_0401, "REPETITION is back to its reset value");
+    check_register(ADDR_REPETITION, 32'hFFFF_FFFF, 32'h000F_0401, "REPETITION is back to its reset value");
     check_register(ADDR_GAIN_INIT, 32'hFFFF_FFFF, 32'h4000_0000, "GAIN_INIT is back to its reset value");
-    check_register(ADDR_STATUS, 32'h0000_F17F, 32'd0, "STATUS is clear after the core reset");
+    apb_read(ADDR_STATUS, value);
+    check((value & 32'h0000_F170) == 32'd0 && (value[3:0] & ~lanes_that_can_fill()) == 4'd0,
+          $sformatf("STATUS is clear after the core reset, apart from overflow of a lane %0d or more samples ahead (%08h)", LEAD_TO_FILL, value));
     check_register(ADDR_DROP_COUNT, 32'h0000_FFFF, 32'd0, "DROP_COUNT is clear after the core reset");
     check_register(ADDR_INVALID_COUNT, 32'h0000_FFFF, 32'd0, "INVALID_COUNT is clear after the core reset");
     check(words_in_reset == 0, "no stream word is taken during the core reset");
@@ -1027,6 +1285,8 @@ module molasse_evm_tb;
     apb_read(ADDR_STATUS, value);
     check(value[STATUS_MISMATCH] && value[STATUS_LOST],
           $sformatf("%s: STATUS shows mismatch and lost (%08h)", what, value));
+    apb_write(ADDR_STATUS, 32'h0000_0040);
+    check_register(ADDR_STATUS, 32'h0000_0050, 32'h0000_0010, {what, ": writing lost alone leaves mismatch set"});
     apb_write(ADDR_STATUS, 32'h0000_007F);
     check_register(ADDR_STATUS, 32'h0000_007F, 32'd0, {what, ": STATUS sticky bits clear on write"});
     overrides.delete();
@@ -1104,9 +1364,27 @@ module molasse_evm_tb;
     start_case(4, 0);
     wait_acquired(200000.0, "realignment on the next good frame start");
     wait_packets(4, first_packets_ns(), "realigned after the failed search");
+
+    // Clear enable while aligned, with frame starts arriving while it is clear
+    note("errors: CONTROL.enable cleared while aligned");
+    disable_case("enable cleared");
+    events_before = events.size();
+    force_frame_start(4);
+    wait_ns(40.0 * lane_period_ns);
+    check(count_events(3, events_before) == 0, "no alignment on frame starts while enable is clear");
+    check_register(ADDR_STATUS, 32'h0000_017F, 32'd0, "STATUS not aligned and no sticky bit after frame starts while enable is clear");
+    overrides.delete();
+    start_case(4, 0);
+    wait_acquired(200000.0, "realignment after enable was cleared");
+    wait_packets(4, first_packets_ns(), "every unit restarts after enable was cleared");
     check(deskew_errors == 0, $sformatf("deskew latency within %0d core cycles on every alignment (worst %0d)", DESKEW_CYCLES_LIMIT, worst_deskew));
     check_stream_health("errors");
   endtask
+
+  localparam logic [11:0] FIELD_ADDRESS [5] = '{ADDR_CONTROL, ADDR_NCO_FREQ, ADDR_REPETITION, ADDR_PILOT_PATTERN, ADDR_GAIN_INIT};
+  localparam logic [31:0] FIELD_MASK [5] = '{32'h0000_0007, 32'hFFFF_FFFF, 32'h000F_0F7F, 32'h0000_FFFF, 32'hFFFF_FFFF};
+  localparam logic [31:0] PATTERNS [4] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
+  localparam logic [11:0] READ_ONLY [5] = '{ADDR_ID, ADDR_STATUS, ADDR_TIMING, ADDR_DROP_COUNT, ADDR_INVALID_COUNT};
 
   task automatic test_apb();
     logic [31:0] value;
@@ -1117,12 +1395,63 @@ module molasse_evm_tb;
     real         assert_time;
     power_up();
 
-    // Decoding
+    // Assert every reset once more before reading reset values. RTL simulation
+    // applies an asynchronous reset on its falling edge, and a synchronized
+    // reset that starts low never falls, so a register on a gated clock keeps
+    // its initial value through the power-up reset.
+    rst_core_n = 1'b0;
+    rst_apb_n = 1'b0;
+    for (int lane = 0; lane < 4; lane++)
+      rst_lane_n[lane] = 1'b0;
+    wait_ns(8.0 * lane_period_ns);
+    rst_core_n = 1'b1;
+    rst_apb_n = 1'b1;
+    for (int lane = 0; lane < 4; lane++)
+      rst_lane_n[lane] = 1'b1;
+    repeat (4) @(posedge pclk);
+
+    // Reset values
     check_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID reads its fixed value");
+    check_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'd0, "CONTROL reset value");
+    check_register(ADDR_STATUS, 32'h0000_F17F, 32'd0, "STATUS reset value");
+    check_register(ADDR_NCO_FREQ, 32'hFFFF_FFFF, 32'd0, "NCO_FREQ reset value");
+    check_register(ADDR_REPETITION, 32'hFFFF_FFFF, 32'h000F_0401, "REPETITION reset value");
+    check_register(ADDR_PILOT_PATTERN, 32'hFFFF_FFFF, 32'd0, "PILOT_PATTERN reset value");
+    check_register(ADDR_GAIN_INIT, 32'hFFFF_FFFF, 32'h4000_0000, "GAIN_INIT reset value");
+    check_register(ADDR_TIMING, 32'hFFFF_FFFF, 32'd0, "TIMING reset value");
+    check_register(ADDR_DROP_COUNT, 32'h0000_FFFF, 32'd0, "DROP_COUNT reset value");
+    check_register(ADDR_INVALID_COUNT, 32'h0000_FFFF, 32'd0, "INVALID_COUNT reset value");
+
+    // Read back every field bit at both levels
+    foreach (PATTERNS[p])
+      foreach (FIELD_ADDRESS[f]) begin
+        apb_write(FIELD_ADDRESS[f], PATTERNS[p]);
+        check_register(FIELD_ADDRESS[f], FIELD_MASK[f], PATTERNS[p], $sformatf("register %03h reads back %08h", FIELD_ADDRESS[f], PATTERNS[p]));
+      end
+
+    // Writes to read-only registers are ignored
+    foreach (READ_ONLY[r]) begin
+      apb_access(1'b1, READ_ONLY[r], 32'hFFFF_FFFF, value, error, ended, cycles);
+      check(ended && !error, $sformatf("write to read-only %03h ends without error", READ_ONLY[r]));
+    end
+    check_register(ADDR_STATUS, 32'h0000_F17F, 32'd0, "STATUS is unchanged by writing ones");
+    check_register(ADDR_TIMING, 32'hFFFF_FFFF, 32'd0, "TIMING is unchanged by a write");
+    check_register(ADDR_DROP_COUNT, 32'h0000_FFFF, 32'd0, "DROP_COUNT is unchanged by a write");
+    check_register(ADDR_INVALID_COUNT, 32'h0000_FFFF, 32'd0, "INVALID_COUNT is unchanged by a write");
+
+    // Leakage memory words at both levels
+    for (int word = 0; word < 256; word += 37) begin
+      apb_write(ADDR_LEAK_MEMORY + 12'(4 * word), 32'hA5A5_0000 + word);
+      apb_write(ADDR_LEAK_MEMORY + 12'(4 * (255 - word)), ~(32'hA5A5_0000 + word));
+    end
+    for (int word = 0; word < 256; word += 37) begin
+      check_register(ADDR_LEAK_MEMORY + 12'(4 * word), 32'hFFFF_FFFF, 32'hA5A5_0000 + word, $sformatf("leakage memory word %0d reads back", word));
+      check_register(ADDR_LEAK_MEMORY + 12'(4 * (255 - word)), 32'hFFFF_FFFF, ~(32'hA5A5_0000 + word), $sformatf("leakage memory word %0d reads back", 255 - word));
+    end
+
+    // Decoding
     apb_access(1'b0, ADDR_UNMAPPED, 32'd0, value, error, ended, cycles);
     check(ended && error && value == 32'd0, "read of an unmapped address ends with pslverr and zero data");
-    apb_access(1'b1, ADDR_ID, 32'hFFFF_FFFF, value, error, ended, cycles);
-    check(ended && !error, "write to read-only ID ends without error");
     check_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID is unchanged by a write");
     apb_write(ADDR_PILOT_PATTERN, 32'h0000_A5C3);
     check_register(ADDR_PILOT_PATTERN, 32'h0000_FFFF, 32'h0000_A5C3, "PILOT_PATTERN reads back");
@@ -1246,6 +1575,7 @@ module molasse_evm_tb;
     apb_read(ADDR_DROP_COUNT, value);
     check(value[15:0] == sequence_gap_total, $sformatf("DROP_COUNT %0d equals the gap in sequence numbers %0d", value[15:0], sequence_gap_total));
     check_register(ADDR_STATUS, 32'h0000_017F, 32'h0000_0100, "STATUS stays aligned through the overflow");
+    event_drop_case();
     check_stream_health("back-pressure");
   endtask
 
@@ -1262,7 +1592,7 @@ module molasse_evm_tb;
   endfunction
 
   // Watchdog
-  real watchdog_ns = 4.0e6;
+  real watchdog_ns = 1000.0;
 
   initial begin : watchdog
     wait (clocks_ready);
@@ -1294,10 +1624,17 @@ module molasse_evm_tb;
 
     if (test_name != "apb")
       load_case(case_name);
-    if (test_name == "workload" || test_name == "sweep")
-      watchdog_ns = 2.0 * case_time_ns();
-    else
-      watchdog_ns = 4.0e6;
+
+    // Set the watchdog about a quarter above the run's own length
+    case (test_name)
+      "workload", "sweep": watchdog_ns = 1.2 * case_samples * lane_period_ns + 200000.0;
+      "resets":            watchdog_ns = 900000.0;
+      "lane_resets":       watchdog_ns = 1300000.0;
+      "errors":            watchdog_ns = 1400000.0;
+      "apb":               watchdog_ns = 100000.0;
+      "backpressure":      watchdog_ns = 700000.0;
+      default:             watchdog_ns = 1000.0;
+    endcase
     clocks_ready = 1'b1;
 
     case (test_name)
@@ -1311,16 +1648,7 @@ module molasse_evm_tb;
       default:        check(1'b0, {"known test name ", test_name});
     endcase
 
-    // Verdict
-    $display("[%0t] bench: %0d checks passed, %0d failed", $time, checks_passed, checks_failed);
-    if (checks_failed == 0 && checks_passed > 0)
-      $display("BENCH PASS");
-    else begin
-      foreach (failures[i])
-        $display("  failed: %s", failures[i]);
-      $display("BENCH FAIL: %0d of %0d checks failed in test %s", checks_failed, checks_passed + checks_failed, test_name);
-    end
-    $finish;
+    finish_run();
   end
 
 endmodule
