@@ -24,9 +24,9 @@ run that covers it. A covering entry names a run only once that run exists.
      - serious
      - Three radix-4 passes and one radix-2 pass on port 0 (about 1,024 cycles
        a branch), readout on port 1 to the tracker on the north side.
-     - Workload run, ``FIGURE symbol_cycles`` (limit 1,372); assertion in
-       ``fft_engine`` that no buffer is filled while its transform or readout
-       is pending.
+     - Workload run, ``FIGURE symbol_cycles`` 1,371 (limit 1,372, run r005);
+       assertion in ``fft_engine`` that no buffer is filled while its
+       transform or readout is pending.
    * - R2
      - At 32 taps at least 14 of 32 reads per output come from port 1, whose
        data leaves the FIR macros on the north face, while the filter logic is
@@ -35,7 +35,9 @@ run that covers it. A covering entry names a run only once that run exists.
      - Port 1 capture registers north of the FIR macros, one more pipeline
        stage, 100 um between the FIR macros, and the signals of each gap
        counted against its tracks.
-     - Global route of the first placement: overflow in the middle-row gaps.
+     - Global route of the first placement (run r003): no overflow in the
+       middle-row gaps. The overflow of 178 lies along the macros' north
+       faces and is open.
    * - R3
      - Deskew aligned once and never checked again. A dropped ``valid``, a
        lapped pointer, a spurious or late frame start, or a frame-start word
@@ -44,9 +46,9 @@ run that covers it. A covering entry names a run only once that run exists.
      - Every lane cycle is written with ``valid`` as a 34th bit. Overflow is
        flagged on the lane side. Frame start is checked in every group, and a
        mismatch, overflow or underflow sets a sticky bit and restarts the search.
-     - Bench runs with a dropped ``valid``, a late and a spurious frame start,
-       and a lane reset in mid-traffic, checked against the status bits and the
-       realignment.
+     - Testbench runs errors and lane_resets (run r005): a dropped ``valid``, a
+       late and a spurious frame start, and a lane reset in mid-traffic,
+       checked against the status bits and the realignment.
    * - R4
      - While ``rst_core_n`` is held, an APB access waits for an acknowledge that
        never comes. A core reset in mid-handshake replays the access after
@@ -55,8 +57,9 @@ run that covers it. A covering entry names a run only once that run exists.
      - Core reset level synchronized into ``pclk``, every access during it ends
        with ``apb_pslverr``. The core takes a request only after seeing it low
        since its reset. Held address and data are off the asynchronous reset.
-     - Bench: APB read and write during a core reset, core and APB resets in
-       each cycle of a handshake, an access in the first cycle after each reset.
+     - Testbench runs apb and resets (run r005): APB read and write during a
+       core reset, core and APB resets in each cycle of a handshake, an access
+       in the first cycle after each reset.
    * - R5
      - A lane reset cleared a live write pointer in one step, and its level
        could cross a cycle after the pointer, so the core saw 27 words, issued
@@ -66,7 +69,8 @@ run that covers it. A covering entry names a run only once that run exists.
        drains up to the synchronized write pointer, and pointers clear only
        while both sides are in reset.
      - Assertion in ``lane_buffer`` that each pointer changes at most one bit
-       per clock; bench resets of each lane and of the core alone in mid-traffic.
+       per clock; testbench resets of each lane and of the core alone in
+       mid-traffic (run r005).
    * - R6
      - In ``shift`` the six clocks are timed together and the scan flop's D hold
        check ignores ``scan_en``. Gray bits and handshake data miss hold by 0.6
@@ -75,8 +79,8 @@ run that covers it. A covering entry names a run only once that run exists.
      - serious
      - One crossing file read by both modes, with the reason that no chain
        crosses a domain and D is never captured while ``scan_en`` is 1.
-     - Sign-off timing of ``shift`` at the fast corner; the Gray-bus script at
-       ss and ff.
+     - Not yet run: sign-off timing of ``shift`` at the fast corner and the
+       Gray-bus script at ss and ff need the routed design.
    * - R7
      - The SRAM address, mask and select pins carry a 0.04 ns transition limit
        that a buf_16 misses by about 6 ps at ss, and the north row had no
@@ -85,21 +89,24 @@ run that covers it. A covering entry names a run only once that run exists.
      - A dedicated buf_16 at each such pin inside the SRAM wrapper, kept from
        the resizer; a 60 um channel west of every macro; a pin that still misses
        is listed under ``[[timing.macro_pin]]`` with its measured transition.
-     - ``signoff run --early`` and the electrical items of sign-off timing at ss.
+     - ``signoff run --early`` on the placed design passes (run r006). The
+       electrical items of sign-off timing at ss are not yet run.
    * - R8
      - The size table summed to 44,000 cells and the filter length moves the
        count by only about 100 cells a tap, so 40,000 could not be reached.
      - moderate
      - Size table re-estimated per unit, slope stated, and the estimate
        corrected rather than the design padded or cut.
-     - First synthesis: cells per unit against the table.
+     - First synthesis (run r003): 43,831 cells against 40,000, per unit in
+       the specification's size table.
    * - R9
      - The core tree's farthest sinks are about 3 mm from the clock pin. The
        estimate of 3.0 to 3.4 ns at ss leaves little of the 3.5 ns cap.
      - moderate
      - Trial clock tree on the first placement, root and trunk placed per the
        plan.
-     - Trial tree of the first placement, insertion and skew per clock at ss.
+     - Trial tree (run r006): ``core_clk`` 4.45 to 6.09 ns and 1.64 ns of skew
+       at ss, over both caps and open. Lane clocks and ``pclk`` meet theirs.
    * - S1
      - With the carrier at DC, the 12 subcarriers lie at odd multiples of
        7.5 kHz, halfway between FFT bins, so each splits between two bins. A
@@ -135,6 +142,6 @@ run that covers it. A covering entry names a run only once that run exists.
      - serious
      - A held frame-start word is dropped only above 8 words, which the
        16-entry buffer allows.
-     - Bench run at six samples plus nearly one sample of phase. Random pointer
-       delays at the synchronizers cannot be made in RTL simulation and remain
-       open.
+     - Sweep run with 6.99 samples of spread between the earliest and latest
+       lanes (run r005). Random pointer delays at the synchronizers cannot be
+       made in RTL simulation and remain open.

@@ -63,3 +63,25 @@ macros have a typical view only, so every timing figure is an estimate.
      - n/a
      - n/a
      - ``r003_first_placement.rst``
+   * - r005 bench
+     - 77a9658
+     - RTL testbench, 10 runs, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r005_bench_and_mutants.rst``
+   * - r006 place
+     - 5aa2dc2
+     - placement with repair_timing, trial clock tree
+     - 44,885
+     - -0.049
+     - -0.19
+     - +0.12
+     - not run
+     - n/a
+     - 48.5 % of 5.33 mm2
+     - ``r006_placed_timing.rst``
