@@ -97,6 +97,14 @@ ci-flow: $(BUILD)/4_place.odb
 	$(MAKE) check-floorplan
 	signoff run signoff/molasse_evm.toml --early $(BUILD)/4_place.odb --out build/signoff/ci_flow
 
+# Timing ECO on the routed database, with the sign-off parasitics of each
+# corner. Routing is not part of the flow yet, so this stage has not run.
+eco: $(BUILD)/7_route.odb | $(BUILD)/logs $(BUILD)/reports
+	PREVIOUS_ODB=$(BUILD)/7_route.odb STAGE_ODB=$(BUILD)/8_eco.odb REPORT_DIR=$(BUILD)/reports \
+	  SPEF_SLOW=build/signoff/molasse_evm/parasitics/ss_100C_1v60.spef \
+	  SPEF_FAST=build/signoff/molasse_evm/parasitics/ff_n40C_1v95.spef \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
+
 # Checks of every landing
 ci: ci-function ci-model ci-flow
 

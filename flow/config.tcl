@@ -108,3 +108,7 @@ set root_buffer_height 5.44
 set signal_layers    met1-met4
 set clock_layers     met3-met4
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# Timing ECO on the routed database
+set hold_margin      0.15
+set fill_cells       {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
