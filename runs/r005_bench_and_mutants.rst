@@ -16,16 +16,19 @@ reset alone and together at the minimum length, the design review's R3 and R4
 cases, the loss on clearing ``CONTROL.enable``, and back-pressure that drops
 symbol and event packets.
 
-========================== ========= ========= =====
-Mutants caught             r002      r005      Bar
-========================== ========= ========= =====
-All modules (of 30)        24        25        26
-Control logic (of 20)      16        17        14
-========================== ========= ========= =====
+========================== ========= ========= ========= =====
+Mutants caught             r002      r005      r005b     Bar
+========================== ========= ========= ========= =====
+All modules (of 30)        24        25        25        26
+Control logic (of 20)      16        17        18        14
+========================== ========= ========= ========= =====
 
 The two caught since are a leakage acknowledge one step early and a leakage
 write while the tracker is busy, both found by reading the leakage memory
-back after each case. The seven survivors are listed in ``signoff/pending``.
+back after each case. Run r005b added a lane reset while the lane's buffer
+holds a frame-start word behind the deskew's head, at six samples of skew,
+which catches a drain stuck at 0 in the control set. The five survivors of the
+all-modules draw are listed in ``signoff/pending``.
 By analysis none changes an output under the inputs that the specification
 allows. The sign-off command did not try them for equivalence because it
 cannot model the SRAM macros. Each still needs a test or a proof.

@@ -74,6 +74,17 @@ macros have a typical view only, so every timing figure is an estimate.
      - n/a
      - n/a
      - ``r005_bench_and_mutants.rst``
+   * - r005b bench
+     - see git log
+     - RTL testbench, 10 runs, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r005_bench_and_mutants.rst``
    * - r006 place
      - 5aa2dc2
      - placement with repair_timing, trial clock tree

@@ -1132,6 +1132,38 @@ module molasse_evm_tb;
     overrides.delete();
   endtask
 
+  // Reset lane 3 while its buffer holds a frame start that the other lanes
+  // have not sent yet. With lane 3 six samples ahead, the word waits behind
+  // the head, and the drain must discard it, so that the other lanes' frame
+  // starts find no partner after the reset.
+  task automatic stale_frame_start_case();
+    longint stale_sample;
+    int     events_before;
+
+    // Align with lane 3 six samples ahead
+    lane_skew = '{6, 6, 6, 0};
+    start_case(4, 0);
+    wait_acquired(200000.0, "lane 3 six samples ahead");
+
+    // Put a frame start on every lane at one sample
+    stale_sample = latest_driven_sample() + 8;
+    force_frame_start(8);
+    note($sformatf("stale frame start: frame start at sample %0d on every lane, lane 3 reset as it writes it", stale_sample));
+    events_before = events.size();
+
+    // Reset lane 3 just after the edge that writes its frame start
+    do
+      @(posedge lck[3]);
+    while (driven_sample[3] != stale_sample - 1);
+    lane_reset_case(3, 0.2 * lane_period_ns);
+
+    // Wait past the point where a stale head would align
+    wait_ns(20.0 * lane_period_ns);
+    check(count_events(3, events_before) == 0, "stale frame start: no alignment on the frame start that lane 3 wrote before its reset");
+    check_register(ADDR_STATUS, 32'h0000_0100, 32'd0, "stale frame start: STATUS not aligned after lane 3 returns");
+    overrides.delete();
+  endtask
+
   // Tests
   task automatic test_full_case();
     run_full_case(test_name == "workload");
@@ -1145,6 +1177,7 @@ module molasse_evm_tb;
       wait_packets(4, first_packets_ns(), $sformatf("before lane %0d reset", lane));
       lane_reset_case(lane, (lane + 0.5) * lane_period_ns / 4.0 + 0.23 * lane);
     end
+    stale_frame_start_case();
     start_case(4, 0);
     wait_acquired(200000.0, "after the last lane reset");
     wait_packets(4, first_packets_ns(), "realigned after the last lane reset");
@@ -1629,7 +1662,7 @@ module molasse_evm_tb;
     case (test_name)
       "workload", "sweep": watchdog_ns = 1.2 * case_samples * lane_period_ns + 200000.0;
       "resets":            watchdog_ns = 900000.0;
-      "lane_resets":       watchdog_ns = 1300000.0;
+      "lane_resets":       watchdog_ns = 1400000.0;
       "errors":            watchdog_ns = 1400000.0;
       "apb":               watchdog_ns = 100000.0;
       "backpressure":      watchdog_ns = 700000.0;
