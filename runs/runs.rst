@@ -75,7 +75,7 @@ macros have a typical view only, so every timing figure is an estimate.
      - n/a
      - ``r005_bench_and_mutants.rst``
    * - r005b bench
-     - see git log
+     - 4b42edc
      - RTL testbench, 10 runs, mutants
      - n/a
      - n/a

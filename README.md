@@ -20,11 +20,11 @@ the SRAMs' typical-only view and are estimates.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 10 of 10 runs pass | 77a9658, r005 | met in RTL simulation |
+| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 10 of 10 runs pass | 4b42edc, r005b | met in RTL simulation |
 | Branch-symbol period | 1,372 cycles | 1,371 | 77a9658, r005 | met |
 | Deskew latency | 8 cycles | 7 measured, 8 worst case by analysis | 77a9658, r005 | met |
-| Mutants caught, all modules | 26 of 30 | 25 | 77a9658, r005 | open |
-| Mutants caught, control logic | 14 of 20 | 17 | 77a9658, r005 | met |
+| Mutants caught, all modules | 26 of 30 | 25 | 4b42edc, r005b | open |
+| Mutants caught, control logic | 14 of 20 | 18 | 4b42edc, r005b | met |
 | Cells | about 40,000, ceiling 80,000 | 44,885 | 5aa2dc2, r006 | met |
 | Outline | 1.6:1 | 2,920.5 x 1,825.1 um core | 5aa2dc2, r006 | met |
 | Starting utilization | 46 % | sized at 46 %, 48.5 % after taps and repair | 5aa2dc2, r006 | met |
