@@ -18,7 +18,7 @@ SDC      := constraints/func.sdc constraints/crossings.sdc
 SRAMS    := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT      := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef $(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: all kit synth floorplan pdn place cts groute check-floorplan early clock-report ci-flow clean FORCE
+.PHONY: all kit synth floorplan pdn place cts groute route check-floorplan early clock-report ci-flow clean FORCE
 
 all: groute
 
@@ -29,6 +29,7 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
+route: $(BUILD)/7_route.odb
 
 # Each stage depends on a stamp that holds the hash of its inputs. The stamp
 # is rewritten only when that hash changes, so a stage is redone when the
@@ -47,8 +48,9 @@ $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/config.tcl))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(KIT) flow/floorplan.tcl flow/scan.tcl $(COMMON) $(SDC)))
 $(eval $(call stamp,pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(COMMON) $(SDC)))
 $(eval $(call stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
-$(eval $(call stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
+$(eval $(call stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl flow/clock_tree.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
 $(eval $(call stamp,groute,$(BUILD)/5_cts.odb flow/groute.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
+$(eval $(call stamp,route,$(BUILD)/6_groute.odb flow/route.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
 
 $(KIT) &: $(BUILD)/stamps/kit.hash
 	tclsh flow/kit.tcl
@@ -75,6 +77,10 @@ $(BUILD)/6_groute.odb: $(BUILD)/stamps/groute.hash | $(BUILD)/logs $(BUILD)/repo
 	PREVIOUS_ODB=$(BUILD)/5_cts.odb STAGE_ODB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/6_groute.log
 	STAGE_ODB=$@ $(OPENROAD) flow/check_stage.tcl 2>&1 | tee -a $(BUILD)/logs/6_groute.log
 
+$(BUILD)/7_route.odb: $(BUILD)/stamps/route.hash | $(BUILD)/logs $(BUILD)/reports
+	PREVIOUS_ODB=$(BUILD)/6_groute.odb STAGE_ODB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/7_route.log
+	STAGE_ODB=$@ $(OPENROAD) flow/check_stage.tcl 2>&1 | tee -a $(BUILD)/logs/7_route.log
+
 # Checks on the placed database
 check-floorplan: $(BUILD)/4_place.odb
 	FLOORPLAN_ODB=$(BUILD)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -98,7 +104,7 @@ ci-flow: $(BUILD)/4_place.odb
 	signoff run signoff/molasse_evm.toml --early $(BUILD)/4_place.odb --out build/signoff/ci_flow
 
 # Timing ECO on the routed database, with the sign-off parasitics of each
-# corner. Routing is not part of the flow yet, so this stage has not run.
+# corner
 eco: $(BUILD)/7_route.odb | $(BUILD)/logs $(BUILD)/reports
 	PREVIOUS_ODB=$(BUILD)/7_route.odb STAGE_ODB=$(BUILD)/8_eco.odb REPORT_DIR=$(BUILD)/reports \
 	  SPEF_SLOW=build/signoff/molasse_evm/parasitics/ss_100C_1v60.spef \

@@ -1,65 +1,39 @@
-# Molasse-EVM trial clock tree
+# Molasse-EVM clock trees
 
 source flow/config.tcl
 source flow/common.tcl
+source flow/clock_tree.tcl
 load_stage $::env(PREVIOUS_ODB)
 set report_dir $::env(REPORT_DIR)
-
-# Move each clock gate to the centre of the registers that it clocks, so
-# that its own subtree stays short
 set block [ord::get_db_block]
-set gates 0
-foreach inst [$block getInsts] {
-  if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
-  set x 0
-  set y 0
-  set sinks 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr sinks
-  }
-  if {!$sinks} continue
-  set master [$inst getMaster]
-  $inst setLocation [expr {$x / $sinks - [$master getWidth] / 2}] [expr {$y / $sinks - [$master getHeight] / 2}]
-  incr gates
+
+# Tree cells and group sizes. A leaf buffer drives up to 24 registers and a
+# clock gate up to 16, through copies of the gate where it has more. Up to
+# 10 leaf buffers and gates share the wire of one tap group. A trunk buffer
+# drives up to 1.4 mm of wire, which costs the least delay per mm at the
+# slow corner, because the buffer's own delay of about 0.28 ns dominates.
+# The H-tree levels between the centre and the tap groups use inverters,
+# two to every path, which switch in about half a buffer's delay.
+set clock_leaf_cell  sky130_fd_sc_hd__clkbuf_8
+set clock_trunk_cell sky130_fd_sc_hd__clkbuf_16
+set clock_inverter_cell sky130_fd_sc_hd__clkinv_16
+set clock_gate_cell  sky130_fd_sc_hd__sdlclkp_4
+set clock_leaf_size  24
+set clock_gate_fanout 16
+set clock_tap_fanout 10
+set clock_repeater_spacing 1400.0
+
+# Build the core tree as a three-level H-tree over the whole core, whose 64
+# tap points reach every band through the middle-row gaps. The lane and APB
+# registers sit together, so each of those trees has one tap point at their
+# centre.
+build_clock_tree core_clk 3
+foreach clock {lck0 lck1 lck2 lck3 pclk} {
+  build_clock_tree $clock 0
 }
-puts "cts: $gates clock gates moved to their registers"
+
+# Legalize the tree next to the logic
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-
-# Build the tree. The tree builder puts the clock gates and SRAM clock pins
-# on a tree of their own, which it clusters by default over up to 1.4 mm
-# and then balances against the registers with delay buffers, so its
-# clusters are kept local.
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-  -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
-  -balance_levels -dont_use_dummy_load
-
-# Drive the trunk from a root buffer beside the core_clk pin. The tree
-# builder leaves its roots at the centre of the sinks, so the port's own
-# driver would see about 1.5 mm of wire and deliver a 1.5 ns edge.
-set dbu [$block getDbUnitsPerMicron]
-set port [$block findBTerm core_clk]
-set port_net [$port getNet]
-set port_box [[lindex [$port getBPins] 0] getBBox]
-set root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clock_root_core_clk]
-set trunk [odb::dbNet_create $block core_clk_trunk]
-$trunk setSigType CLOCK
-foreach iterm [$port_net getITerms] {
-  $iterm disconnect
-  $iterm connect $trunk
-}
-[$root findITerm A] connect $port_net
-[$root findITerm X] connect $trunk
-set core [$block getCoreArea]
-$root setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}] \
-  [expr {[$core yMin] + round($root_buffer_height * $dbu)}]
-$root setPlacementStatus PLACED
-puts "cts: core_clk trunk driven from [$root getName] beside the port"
 detailed_placement
 global_connect
 check_placement
@@ -78,15 +52,29 @@ foreach clock {core_clk lck0 lck1 lck2 lck3 pclk} {
   puts "$clock mean arrival [format %.3f [mean_clock_arrival $clock slow]] ns"
   report_clock_latency -clock $clock -scenes slow
 }
-
-# Name no clock here: report_clock_skew fails on its own -clock argument
-report_clock_skew -setup -scenes slow
 utl::teeFileEnd
 
 # Timing after the tree, before any repair
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_setup_by_unit $report_dir/cts_setup_before.rpt 20
+
+# Repair setup, then hold at both corners with a margin for the routed wires
+set hold_margin 0.15
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement
+
+# Timing after repair
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
 report_setup_by_unit $report_dir/cts_setup.rpt 20
 
 save_stage $::env(STAGE_ODB)

@@ -53,4 +53,28 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Repair what the routed wires break, with the changed nets rerouted at once
+set hold_margin 0.15
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt -allow_congestion
+
+# Protect long nets with diodes before the detailed route, with a margin on
+# the ratio because the final wires differ from the guides
+repair_antennas -iterations 5 -ratio_margin 30
+global_connect
+check_placement
+
+# Report after repair
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+report_setup_by_unit $report_dir/groute_setup.rpt 20
+
 save_stage $::env(STAGE_ODB)

@@ -114,6 +114,13 @@ proc connect_chain {index members} {
     set net [odb::dbNet_create $block "scan_in\[$index\]"]
     $input connect $net
   }
+  # Record the chain in shift order for the flush simulation
+  set order [open $::env(REPORT_DIR)/scan_chain_$index.txt w]
+  foreach flop $members {
+    puts $order "[$flop getName] [[$flop getMaster] getName]"
+  }
+  close $order
+
   foreach flop $members {
     set shift_in [$flop findITerm SCD]
     $shift_in disconnect

@@ -1,0 +1,312 @@
+# Clock tree construction
+
+# Split a list of {item x y} into groups of at most size items, halving the
+# longer side of the bounding box each time, so that every group is compact
+proc bisect {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [bisect [lrange $sorted $half end] $size]]
+}
+
+proc centroid {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    incr x [lindex $item 1]
+    incr y [lindex $item 2]
+  }
+  set count [llength $items]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Move a point out of every macro and its halo, to the nearest side, and
+# into the core
+proc outside_macros {x y} {
+  set block [ord::get_db_block]
+  set halo [expr {round(($::macro_halo + 3.0) * $::clock_dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $halo}]
+    set y1 [expr {[$box yMin] - $halo}]
+    set x2 [expr {[$box xMax] + $halo}]
+    set y2 [expr {[$box yMax] + $halo}]
+    if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
+    set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+      [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin] + 10000, min([$core xMax] - 10000, $x))}]
+  set y [expr {max([$core yMin] + 5000, min([$core yMax] - 5000, $y))}]
+  return [list $x $y]
+}
+
+# Place a clock buffer at a point, driving a new net that reaches the given
+# input pins, and return its input pin
+proc clock_buffer {name master point loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign [outside_macros {*}$point] x y
+  set cell [$inst getMaster]
+  $inst setLocation [expr {$x - [$cell getWidth] / 2}] [expr {$y - [$cell getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  $output connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr ::clock_buffers
+  return [$inst findITerm A]
+}
+
+# Give a clock gate the largest size and place it at the centre of one
+# group of its registers. The first group keeps the gate, and each further
+# group gets a copy with the same enable, so that every gate drives few
+# registers and sits at the same depth as a leaf buffer.
+proc clock_gate_copy {gate index group} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_gate_cell]
+  if {$index == 0} {
+    $gate swapMaster $master
+    set copy $gate
+  } else {
+    set copy [odb::dbInst_create $block $master [$gate getName]_copy_$index]
+    foreach pin {GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
+    set net [odb::dbNet_create $block [$gate getName]_copy_${index}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $net
+    }
+  }
+  lassign [centroid $group] x y
+  $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
+# Drive loads at one point from another, with a repeater at every spacing
+# along an L-shaped path, horizontal first. An inverting branch has one
+# segment, so that every level keeps its polarity. Return the first
+# driver's input.
+proc clock_branch {name master from to loads} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set horizontal [expr {abs($x2 - $x1)}]
+  set length [expr {$horizontal + abs($y2 - $y1)}]
+  set spacing [expr {round($::clock_repeater_spacing * $::clock_dbu)}]
+  set segments [expr {max(1, int(ceil(double($length) / $spacing)))}]
+  if {[string match *inv* $master]} {
+    set segments 1
+  }
+  for {set segment [expr {$segments - 1}]} {$segment >= 0} {incr segment -1} {
+    set distance [expr {$length * $segment / $segments}]
+    if {$distance <= $horizontal} {
+      set point [list [expr {$x1 + ($x2 > $x1 ? 1 : -1) * $distance}] $y1]
+    } else {
+      set point [list $x2 [expr {$y1 + ($y2 > $y1 ? 1 : -1) * ($distance - $horizontal)}]]
+    }
+    set loads [list [clock_buffer ${name}_$segment $master $point $loads]]
+  }
+  return [lindex $loads 0]
+}
+
+# Points of an H-tree: the four corners of a box around each point, halving
+# the box at each level
+proc h_tree_points {centre step_x step_y depth} {
+  if {$depth == 0} {
+    return [list $centre]
+  }
+  lassign $centre x y
+  set points {}
+  foreach dx {-1 1} {
+    foreach dy {-1 1} {
+      lappend points {*}[h_tree_points [list [expr {$x + $dx * $step_x}] [expr {$y + $dy * $step_y}]] \
+        [expr {$step_x / 2}] [expr {$step_y / 2}] [expr {$depth - 1}]]
+    }
+  }
+  return $points
+}
+
+# Inputs at one H-tree node: a branch driver toward each child that has
+# loads, named by the node's path. Above the tap points, each group of tap
+# loads gets a branch driver of its own that ends at the group's centre, so
+# that no tap buffer adds a stage.
+proc h_tree_node {clock point step_x step_y depth path} {
+  if {$depth == 0} {
+    return [clock_tap $clock $point $path]
+  }
+  lassign $point x y
+  set inputs {}
+  set child 0
+  foreach dx {-1 1} {
+    foreach dy {-1 1} {
+      set child_point [list [expr {$x + $dx * $step_x}] [expr {$y + $dy * $step_y}]]
+      if {$depth == 1} {
+        if {[dict exists $::clock_tap_loads $child_point]} {
+          set index 0
+          foreach group [bisect [dict get $::clock_tap_loads $child_point] $::clock_tap_fanout] {
+            lappend inputs [clock_branch ${clock}_h$path${child}_$index $::clock_trunk_cell $point [centroid $group] \
+              [lmap item $group { lindex $item 0 }]]
+            incr index
+            incr ::clock_taps
+          }
+        }
+      } else {
+        set loads [h_tree_node $clock $child_point [expr {$step_x / 2}] [expr {$step_y / 2}] \
+          [expr {$depth - 1}] $path$child]
+        if {[llength $loads]} {
+          lappend inputs [clock_branch ${clock}_h$path$child $::clock_inverter_cell $point $child_point $loads]
+        }
+      }
+      incr child
+    }
+  }
+  return $inputs
+}
+
+# Inputs at the single tap point of a tree without H-tree: tap buffers
+# over its leaves and gates
+proc clock_tap {clock point path} {
+  set inputs {}
+  set index 0
+  foreach group [bisect [dict get $::clock_tap_loads $point] $::clock_tap_fanout] {
+    lappend inputs [clock_buffer ${clock}_tap_$index $::clock_trunk_cell $point \
+      [lmap item $group { lindex $item 0 }]]
+    incr index
+    incr ::clock_taps
+  }
+  return $inputs
+}
+
+# Build one clock's tree from its port. Registers are grouped into leaves,
+# and leaf buffers and small clock gates hang from tap buffers. The taps sit
+# at the ends of an H-tree of the given depth around the core centre or,
+# with depth 0, at the centre of the sinks. A gate with many registers drives
+# them through leaf buffers of its own and hangs one level higher, beside its
+# tap buffers.
+proc build_clock_tree {clock depth} {
+  set block [ord::get_db_block]
+  set ::clock_dbu [$block getDbUnitsPerMicron]
+  set ::clock_buffers 0
+  set ::clock_taps 0
+  set port_net [[$block findBTerm $clock] getNet]
+  set gate_master [[ord::get_db] findMaster $::clock_gate_cell]
+
+  # Sort the sinks of the port net
+  set registers {}
+  set leaf_items {}
+  set gates 0
+  set copies 0
+  set macros 0
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match *sdlclkp* [$master getName]]} {
+      set gated {}
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$load isOutputSignal]} {
+          lappend gated [list $load {*}[iterm_location $load]]
+        }
+      }
+      set index 0
+      foreach group [bisect $gated $::clock_gate_fanout] {
+        set gate [clock_gate_copy $inst $index $group]
+        lappend leaf_items [list [$gate findITerm CLK] {*}[centroid $group]]
+        incr index
+      }
+      incr gates
+      incr copies $index
+    } elseif {[$master isBlock]} {
+      set point [iterm_location $iterm]
+      set name ${clock}_macro_[incr macros]
+      lappend leaf_items [list [clock_buffer $name $::clock_leaf_cell $point [list $iterm]] {*}$point]
+    } elseif {[$master isSequential]} {
+      lappend registers [list $iterm {*}[iterm_location $iterm]]
+    } else {
+      error "clock_tree: $clock reaches [$inst getName] ([$master getName]), which is neither a register nor a gate"
+    }
+  }
+  puts [format "clock_tree: %s has %d registers, %d macro pins, and %d gates in %d copies" \
+    $clock [llength $registers] $macros $gates $copies]
+
+  # Leaves
+  set index 0
+  foreach group [bisect $registers $::clock_leaf_size] {
+    set point [centroid $group]
+    lappend leaf_items [list [clock_buffer ${clock}_leaf_$index $::clock_leaf_cell $point \
+      [lmap item $group { lindex $item 0 }]] {*}$point]
+    incr index
+  }
+  puts "clock_tree: $clock has $index leaf buffers"
+
+  # Tap points: the ends of the H-tree, or the centre of the sinks
+  set core [$block getCoreArea]
+  set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  set step_x [expr {([$core xMax] - [$core xMin]) / 4}]
+  set step_y [expr {([$core yMax] - [$core yMin]) / 4}]
+  if {$depth == 0} {
+    set centre [centroid $leaf_items]
+  }
+  set taps [h_tree_points $centre $step_x $step_y $depth]
+  if {$depth > 0 && $depth % 2 == 0} {
+    error "clock_tree: an H-tree of depth $depth would invert the clock"
+  }
+
+  # Give each leaf buffer and gate to its nearest tap point
+  set ::clock_tap_loads [dict create]
+  foreach item $leaf_items {
+    lassign $item iterm x y
+    set best ""
+    set best_distance -1
+    foreach point $taps {
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $point
+        set best_distance $distance
+      }
+    }
+    dict lappend ::clock_tap_loads $best $item
+  }
+
+  # Taps and the H-tree above them
+  set inputs [h_tree_node $clock $centre $step_x $step_y $depth ""]
+  puts "clock_tree: $clock has $::clock_taps tap groups under [llength $taps] tap points"
+
+  # Root buffer beside the port, driving the centre of the tree
+  set die [$block getDieArea]
+  set port_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set offset [expr {round($::root_buffer_height * $::clock_dbu)}]
+  if {[$port_box xMin] <= [$die xMin]} {
+    set root_point [list [expr {[$core xMin] + $offset}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+  } else {
+    set root_point [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {[$core yMin] + $offset}]]
+  }
+  [clock_branch ${clock}_root $::clock_trunk_cell $root_point $centre $inputs] connect $port_net
+  puts "clock_tree: $clock built with $::clock_buffers buffers"
+}
