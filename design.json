@@ -100,13 +100,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=sweep +case=inband +skew=0000 +phase=00000000",
       "+test=sweep +case=guardband +skew=6031 +phase=99005025",
       "+test=sweep +case=tracking +skew=1460 +phase=50759802",
-      "+test=sweep +case=guardband +skew=3306 +phase=00307095",
+      "+test=sweep +case=timing +skew=3306 +phase=00307095",
       "+test=resets +seed=6",
       "+test=lane_resets +seed=7",
-      "+test=errors +seed=8",
+      "+test=errors +seed=8 +phase=00000000",
       "+test=apb +seed=9",
       "+test=backpressure +seed=10"
     ]

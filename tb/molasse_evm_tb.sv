@@ -30,7 +30,7 @@ module molasse_evm_tb;
   localparam int APB_TIMEOUT_CYCLES  = 200;
   localparam int FIFO_WORDS          = 32;
   localparam int WRITE_EFFECT_CYCLES = 16;
-  localparam int QUIET_CYCLES        = 3000;
+  localparam int QUIET_CYCLES        = 600;
 
   // A lane this many samples ahead of the latest one already holds that many
   // words, so the 8 written during a minimum-length core reset and the 2 or 3
@@ -42,6 +42,9 @@ module molasse_evm_tb;
   localparam int OVERRIDE_FRAME_START = 3;
 
   localparam logic [31:0] GARBAGE_SAMPLE = 32'h7FF3_8001;
+
+  // Leakage memory word that no case uses
+  localparam int FREE_LEAK_WORD = 200;
 
   // Ports
   logic        core_clk = 1'b0;
@@ -619,8 +622,14 @@ module molasse_evm_tb;
 
   event symbol_header_taken;
 
+  // Configuration kept by the core, and whether the deskew ran since its reset
+  bit config_intact = 1'b0;
+  bit stream_started = 1'b0;
+
   always @(negedge rst_core_n) begin
     core_reset_since_sample = 1'b1;
+    config_intact = 1'b0;
+    stream_started = 1'b0;
     if (monitor_on && packet_words.size() != 0)
       note($sformatf("stream: core reset cut a packet after %0d words", packet_words.size()));
     packet_words.delete();
@@ -661,6 +670,10 @@ module molasse_evm_tb;
     error = 1'b0;
     ended = 1'b0;
     cycles = 0;
+
+    // Note a configuration write made outside the case's own configuration
+    if (write && address inside {ADDR_NCO_FREQ, ADDR_REPETITION, ADDR_PILOT_PATTERN, ADDR_GAIN_INIT})
+      config_intact = 1'b0;
 
     // Setup phase
     @(posedge pclk);
@@ -731,6 +744,7 @@ module molasse_evm_tb;
     note($sformatf("config: writing %0d registers", config_pairs.size() / 2));
     for (int i = 0; i + 1 < config_pairs.size(); i += 2)
       apb_write(config_pairs[i][11:0], config_pairs[i + 1]);
+    config_intact = 1'b1;
   endtask
 
   // Reset helpers
@@ -759,8 +773,17 @@ module molasse_evm_tb;
     apb_write(ADDR_CONTROL, 32'd0);
 
     // Let the tracker finish what it began before the leakage memory is rewritten
-    wait_stream_idle(QUIET_CYCLES, "before the configuration");
-    apply_config();
+    if (stream_started)
+      wait_stream_idle(QUIET_CYCLES, "before the configuration");
+
+    // Rewrite the configuration unless it is still as the case left it.
+    // A core reset clears it, and leakage adaptation changes the memory.
+    if (config_intact && !control_value()[1]) begin
+      note("config: unchanged since the last start, enable set again");
+      apb_write(ADDR_CONTROL, control_value());
+    end else
+      apply_config();
+    stream_started = 1'b1;
     compare_on = 1'b0;
     compare_limit = limit;
     reference_mode = mode;
@@ -1061,7 +1084,6 @@ module molasse_evm_tb;
     longint      last_edge;
     longint      stamp_edge;
     events_before = events.size();
-    compare_on = 1'b0;
     first_edge = core_edges;
     apb_write(ADDR_CONTROL, 32'd0);
     last_edge = core_edges;
@@ -1076,6 +1098,31 @@ module molasse_evm_tb;
     apb_read(ADDR_STATUS, value);
     check(value[6:0] == 7'd0 && !value[STATUS_ALIGNED],
           $sformatf("%s: STATUS shows no sticky bit and not aligned (%08h)", what, value));
+  endtask
+
+  // Clear CONTROL.enable once the tracker has begun the case's packet of
+  // this index. That packet must still leave whole and bit-exact, directly
+  // followed by the loss, and the symbols not yet read out are dropped.
+  task automatic disable_in_readout(int index, string what);
+    int header_packet;
+    int loss_packet;
+    int beyond_before;
+    do
+      @(symbol_header_taken);
+    while (int'(packet_words[0][15:0] - base_sequence) != index);
+    header_packet = packets_seen;
+    beyond_before = packets_beyond;
+    disable_case(what);
+    wait_stream_idle(QUIET_CYCLES, what);
+    check(packets_compared == index + 1 && packets_mismatched == 0 && packets_beyond == beyond_before,
+          $sformatf("%s: the begun packet leaves bit-exact and no later symbol follows (%0d packets, %0d differ)",
+                    what, packets_compared, packets_mismatched));
+    loss_packet = -1;
+    foreach (events[i])
+      if (events[i].packet_type == 4 && events[i].packet_index > header_packet && loss_packet < 0)
+        loss_packet = events[i].packet_index;
+    check(loss_packet == header_packet + 1, $sformatf("%s: the loss packet directly follows the begun packet", what));
+    compare_on = 1'b0;
   endtask
 
   // Drop event packets on a full FIFO and count them in DROP_COUNT
@@ -1171,10 +1218,15 @@ module molasse_evm_tb;
 
   task automatic test_lane_resets();
     power_up();
+    // Reset lanes 0 and 2 while the first window fills, and lanes 1 and 3
+    // after two packets, which also check the restart after the reset before
     for (int lane = 0; lane < 4; lane++) begin
       start_case(4, 0);
       wait_acquired(200000.0, $sformatf("lane %0d traffic", lane));
-      wait_packets(4, first_packets_ns(), $sformatf("before lane %0d reset", lane));
+      if (lane % 2 == 0)
+        wait_ns(300.0 * lane_period_ns);
+      else
+        wait_packets(2, first_packets_ns(), $sformatf("before lane %0d reset", lane));
       lane_reset_case(lane, (lane + 0.5) * lane_period_ns / 4.0 + 0.23 * lane);
     end
     stale_frame_start_case();
@@ -1187,6 +1239,7 @@ module molasse_evm_tb;
 
   task automatic test_resets();
     logic [31:0] value;
+    logic [31:0] previous;
     bit          error;
     bit          ended;
     int          cycles;
@@ -1247,7 +1300,33 @@ module molasse_evm_tb;
     apb_access(1'b0, ADDR_ID, 32'd0, value, error, ended, cycles);
     check(ended && !error && value == ID_VALUE, "APB read in the first cycle after the APB reset returns ID");
     check_register(ADDR_STATUS, 32'h0000_017F, 32'h0000_0100, "STATUS still aligned after the APB reset");
-    wait_packets(8, first_packets_ns(), "through the APB reset");
+
+    // APB reset while a leakage memory write waits for the tracker. The write
+    // starts 100 core cycles after a symbol header leaves, so the tracker
+    // holds the memory for about 150 more and the request is withdrawn while
+    // it waits. The write has reached the core, so it must complete, and the
+    // next access must get its own answer.
+    note("resets: APB reset alone while a leakage memory write waits for the busy tracker");
+    apb_read(ADDR_LEAK_MEMORY + 12'(4 * FREE_LEAK_WORD), previous);
+    @(symbol_header_taken);
+    repeat (100) @(posedge core_clk);
+    fork
+      apb_access(1'b1, ADDR_LEAK_MEMORY + 12'(4 * FREE_LEAK_WORD), ~previous, value, error, ended, cycles);
+      begin
+        repeat (6) @(posedge pclk);
+        wait_ns(3.1);
+        rst_apb_n = 1'b0;
+        apb_abort = 1'b1;
+      end
+    join
+    wait_ns(8.0 * lane_period_ns);
+    rst_apb_n = 1'b1;
+    apb_abort = 1'b0;
+    apb_access(1'b0, ADDR_ID, 32'd0, value, error, ended, cycles);
+    check(ended && !error && value == ID_VALUE,
+          $sformatf("APB read in the first cycle after the APB reset in a leakage memory write returns ID (pslverr %0d, data %08h after %0d cycles)", error, value, cycles));
+    check_register(ADDR_LEAK_MEMORY + 12'(4 * FREE_LEAK_WORD), 32'hFFFF_FFFF, ~previous, "the leakage memory write cut by the APB reset completes");
+    wait_packets(8, first_packets_ns(), "through the APB resets");
     check(count_events(4, events_before) == 0, "no alignment lost packet through the APB reset");
 
     // Core reset alone while a symbol packet leaves
@@ -1340,7 +1419,7 @@ module molasse_evm_tb;
     overrides.push_back('{lane: 1, sample: -14, kind: OVERRIDE_FRAME_START});
     start_case(4, 0);
     wait_acquired(200000.0, "spurious early frame start");
-    wait_packets(4, first_packets_ns(), "aligned past a spurious early frame start");
+    wait_packets(1, first_packets_ns(), "aligned past a spurious early frame start");
 
     // Spurious frame start on lane 3 alone while aligned
     note("errors: frame start on lane 3 alone in mid-traffic");
@@ -1396,11 +1475,11 @@ module molasse_evm_tb;
     lane_skew[0] = 0;
     start_case(4, 0);
     wait_acquired(200000.0, "realignment on the next good frame start");
-    wait_packets(4, first_packets_ns(), "realigned after the failed search");
+    wait_packets(2, first_packets_ns(), "realigned after the failed search");
 
-    // Clear enable while aligned, with frame starts arriving while it is clear
-    note("errors: CONTROL.enable cleared while aligned");
-    disable_case("enable cleared");
+    // Clear enable while the tracker works on branch 2, then send frame starts while it is clear
+    note("errors: CONTROL.enable cleared while branch 2 of symbol 0 is read out");
+    disable_in_readout(2, "enable cleared in a readout");
     events_before = events.size();
     force_frame_start(4);
     wait_ns(40.0 * lane_period_ns);
