@@ -6,6 +6,7 @@ source flow/common.tcl
 set odb $::env(CLOCK_ODB)
 set corner $::env(CLOCK_CORNER)
 set report_file $::env(CLOCK_REPORT)
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 set libraries [dict create slow $lib_slow fast $lib_fast]
 if {![dict exists $libraries $corner]} {
   error "clock_report: corner $corner is neither slow nor fast"
@@ -22,6 +23,10 @@ set limits {
 }
 
 # Load one corner only, so that every arrival belongs to it
+if {$spef ne "" && ![file readable $spef]} {
+  puts "clock_report: FAIL  SPEF $spef is missing"
+  exit 1
+}
 puts "clock_report: reading $odb at the $corner corner"
 read_db $odb
 define_corners $corner
@@ -32,11 +37,31 @@ foreach sram $srams {
 set_flow_options
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-estimate_parasitics -placement
+
+# Annotate the corner's extracted parasitics, or estimate them from placement
+set failed 0
+if {$spef ne ""} {
+  utl::teeStringBegin
+  read_spef $spef
+  if {[regexp {WARNING|ERROR} [utl::teeStringEnd]]} {
+    puts "clock_report: FAIL  SPEF $spef does not match the database"
+    incr failed
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unannotated {}
+  foreach word [regexp -all -inline {\S+} [sta::redirect_string_end]] {
+    dict set unannotated $word 1
+  }
+  set parasitics "SPEF $spef"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+}
+puts "clock_report: parasitics from $parasitics"
 
 # Stop on a clock that has no tree: its port would drive the sinks directly
 set block [ord::get_db_block]
-set failed 0
 foreach clock [dict keys $limits] {
   set port_net [[$block findBTerm $clock] getNet]
   set loads [llength [$port_net getITerms]]
@@ -46,9 +71,21 @@ foreach clock [dict keys $limits] {
   }
 }
 
+# Find the SRAM clock pins by the macros' own clock pins, so that each is
+# counted with the core registers even where the register query misses it
+set sram_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*"]] {
+  if {[get_property $pin is_clock]} {
+    lappend sram_pins $pin
+  }
+}
+puts "clock_report: [llength $sram_pins] SRAM clock pins counted with core_clk"
+
 # Measure the late arrival at every register and macro clock pin
+set all_sinks {}
 set report [open $report_file w]
 puts $report "Clock insertion and skew at the $corner corner, late arrivals with the SDC's derates"
+puts $report "Parasitics: $parasitics"
 puts $report ""
 puts $report [format "%-9s %6s %8s %8s %8s %8s %10s %10s  %s" clock sinks min max mean skew "max limit" "skew limit" result]
 dict for {clock limit} $limits {
@@ -56,9 +93,20 @@ dict for {clock limit} $limits {
   set arrivals {}
   set macro_arrivals {}
   set register_arrivals {}
-  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+  set sinks [all_registers -clock_pins -clock [get_clocks $clock]]
+  if {$clock eq "core_clk"} {
+    set names [lmap pin $sinks {get_full_name $pin}]
+    foreach pin $sram_pins {
+      if {[get_full_name $pin] ni $names} {
+        lappend sinks $pin
+      }
+    }
+  }
+  lappend all_sinks {*}$sinks
+  foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} {
+    set reached [lmap found [get_property $pin clocks] {get_name $found}]
+    if {$clock ni $reached || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
       puts "clock_report: FAIL  [get_full_name $pin] has no clock arrival"
       incr failed
       continue
@@ -93,7 +141,64 @@ dict for {clock limit} $limits {
   }
 }
 close $report
-puts [exec cat $report_file]
+
+# Stop on a register clock pin that no clock reaches
+set clocked {}
+foreach pin $all_sinks {
+  dict set clocked [get_full_name $pin] 1
+}
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $clocked [get_full_name $pin]]} {
+    puts "clock_report: FAIL  [get_full_name $pin] has no clock arrival"
+    incr failed
+  }
+}
+
+set report [open $report_file]
+foreach line [split [string trimright [read $report]] \n] {
+  puts $line
+}
+close $report
+if {$spef eq ""} {
+  puts "clock_report: the figures use placement estimates, not extracted parasitics"
+}
+
+# Check that the SPEF covers every net of the trees, climbing from the sinks
+# through the pins that carry a clock
+if {$spef ne ""} {
+  set seen {}
+  set bare_nets {}
+  set nets [lmap pin $all_sinks {get_nets -of_objects $pin}]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "" || [dict exists $seen [get_full_name $net]]} continue
+    dict set seen [get_full_name $net] 1
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[dict exists $unannotated [get_full_name $port]]} {
+        lappend bare_nets [get_full_name $net]
+      }
+    }
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "output"} continue
+      if {[dict exists $unannotated [get_full_name $pin]]} {
+        lappend bare_nets [get_full_name $net]
+      }
+      foreach input [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[get_property $input direction] eq "input" && [llength [get_property $input clocks]]} {
+          lappend nets [get_nets -of_objects $input]
+        }
+      }
+    }
+  }
+  puts "clock_report: [dict size $seen] clock nets checked against the SPEF"
+  foreach net [lrange $bare_nets 0 19] {
+    puts "clock_report: clock net $net has no parasitics in the SPEF"
+  }
+  if {[llength $bare_nets]} {
+    puts "clock_report: FAIL  [llength $bare_nets] clock nets have no parasitics in the SPEF"
+    incr failed
+  }
+}
 
 puts "clock_report: $failed failures at the $corner corner"
 if {$failed} {
