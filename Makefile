@@ -18,9 +18,9 @@ SDC      := constraints/func.sdc constraints/crossings.sdc
 SRAMS    := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT      := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef $(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: all kit synth floorplan pdn place cts groute route check-floorplan early clock-report ci-flow clean FORCE
+.PHONY: all kit synth floorplan pdn place cts groute route eco finish gds views check-floorplan early clock-report gray-bus ci-flow clean FORCE
 
-all: groute
+all: views
 
 kit: $(KIT)
 synth: $(BUILD)/1_synth.v
@@ -30,6 +30,7 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/8_eco.odb
 
 # Each stage depends on a stamp that holds the hash of its inputs. The stamp
 # is rewritten only when that hash changes, so a stage is redone when the
@@ -88,13 +89,27 @@ check-floorplan: $(BUILD)/4_place.odb
 early: $(BUILD)/4_place.odb
 	signoff run signoff/molasse_evm.toml --early $(BUILD)/4_place.odb
 
+# Database and parasitics of the project's own timing checks. Without
+# SPEF_DIR they use placement estimates; after a full run, give the
+# sign-off command's parasitics folder.
+CHECK_ODB ?= $(BUILD)/5_cts.odb
+SPEF_DIR  ?=
+spef_slow := ss_100C_1v60.spef
+spef_fast := ff_n40C_1v95.spef
+corner_spef = $(if $(SPEF_DIR),$(SPEF_DIR)/$(spef_$(1)))
+
 # Insertion delay and skew of every clock at both corners
-clock-report: $(BUILD)/5_cts.odb | $(BUILD)/reports
+clock-report: $(CHECK_ODB) | $(BUILD)/reports
 	status=0; \
-	for corner in slow fast; do \
-	  CLOCK_ODB=$(BUILD)/5_cts.odb CLOCK_CORNER=$$corner CLOCK_REPORT=$(BUILD)/reports/clock_$$corner.rpt \
-	    $(OPENROAD) scripts/clock_report.tcl || status=1; \
-	done; \
+	$(foreach corner,slow fast,CLOCK_ODB=$(CHECK_ODB) CLOCK_CORNER=$(corner) CLOCK_SPEF=$(call corner_spef,$(corner)) \
+	  CLOCK_REPORT=$(BUILD)/reports/clock_$(corner).rpt $(OPENROAD) scripts/clock_report.tcl || status=1;) \
+	exit $$status
+
+# Spread and delay of the Gray pointer buses at both corners
+gray-bus: $(CHECK_ODB) | $(BUILD)/reports
+	status=0; \
+	$(foreach corner,slow fast,GRAY_ODB=$(CHECK_ODB) GRAY_CORNER=$(corner) GRAY_SPEF=$(call corner_spef,$(corner)) \
+	  GRAY_REPORT=$(BUILD)/reports/gray_bus_$(corner).rpt $(OPENROAD) scripts/gray_bus.tcl || status=1;) \
 	exit $$status
 
 # Flow in CI: through placement and its timing repair, then the floorplan
@@ -103,13 +118,49 @@ ci-flow: $(BUILD)/4_place.odb
 	$(MAKE) check-floorplan
 	signoff run signoff/molasse_evm.toml --early $(BUILD)/4_place.odb --out build/signoff/ci_flow
 
-# Timing ECO on the routed database, with the sign-off parasitics of each
-# corner
-eco: $(BUILD)/7_route.odb | $(BUILD)/logs $(BUILD)/reports
-	PREVIOUS_ODB=$(BUILD)/7_route.odb STAGE_ODB=$(BUILD)/8_eco.odb REPORT_DIR=$(BUILD)/reports \
-	  SPEF_SLOW=build/signoff/molasse_evm/parasitics/ss_100C_1v60.spef \
-	  SPEF_FAST=build/signoff/molasse_evm/parasitics/ff_n40C_1v95.spef \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
+# Timing ECO on the routed database, with its own extraction of each corner
+$(BUILD)/8_eco.odb: $(BUILD)/stamps/eco.hash | $(BUILD)/logs $(BUILD)/reports
+	PREVIOUS_ODB=$(BUILD)/7_route.odb STAGE_ODB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
+	STAGE_ODB=$@ $(OPENROAD) flow/check_stage.tcl 2>&1 | tee -a $(BUILD)/logs/8_eco.log
+
+# Finishing, stream and hand-off views
+PYTHON_EXE ?= python3
+PLATFORM   := $(FLOW_HOME)/platforms/sky130hd
+VIEWS      := build/views
+CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+STREAM_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(KIT))
+STREAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+              $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
+VIEW_FILES := $(addprefix $(VIEWS)/molasse_evm,.gds .lef .v _pg.v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) \
+              $(addprefix $(VIEWS)/,func.sdc shift.sdc crossings.sdc)
+
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(VIEW_FILES)
+
+$(eval $(call stamp,eco,$(BUILD)/7_route.odb flow/eco.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
+$(eval $(call stamp,finish,$(BUILD)/8_eco.odb flow/finish.tcl $(COMMON)))
+$(eval $(call stamp,gds,$(BUILD)/final.def flow/gds.py $(PLATFORM)/sky130hd.lyt $(STREAM_LEF) $(STREAM_GDS)))
+$(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/corner_view.tcl $(COMMON) $(SDC) constraints/shift.sdc $(KIT)))
+
+$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/stamps/finish.hash | $(BUILD)/logs $(BUILD)/reports
+	PREVIOUS_ODB=$(BUILD)/8_eco.odb STAGE_ODB=$(BUILD)/final.odb STAGE_DEF=$(BUILD)/final.def REPORT_DIR=$(BUILD)/reports \
+	  $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/9_finish.log
+
+$(BUILD)/final.gds: $(BUILD)/stamps/gds.hash | $(BUILD)/logs
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --lyt $(PLATFORM)/sky130hd.lyt \
+	  --lef $(STREAM_LEF) --gds $(STREAM_GDS) --out $@ 2>&1 | tee $(BUILD)/logs/10_gds.log
+
+# Each corner's timing view is written in a session of its own
+$(VIEW_FILES) &: $(BUILD)/stamps/views.hash | $(BUILD)/logs
+	mkdir -p $(VIEWS)
+	FINAL_ODB=$(BUILD)/final.odb VIEW_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/11_views.log
+	for corner in $(CORNERS); do \
+	  VIEW_CORNER=$$corner FINAL_ODB=$(BUILD)/final.odb VIEW_DIR=$(VIEWS) $(OPENROAD) flow/corner_view.tcl 2>&1 \
+	    | tee -a $(BUILD)/logs/11_views.log || exit 1; \
+	done
+	cp $(BUILD)/final.gds $(VIEWS)/molasse_evm.gds
+	cp $(SDC) constraints/shift.sdc $(VIEWS)/
 
 # Checks of every landing
 ci: ci-function ci-model ci-flow
@@ -118,7 +169,7 @@ ci-function:
 	signoff run signoff/molasse_evm.toml --only lock,design,bench,mutants --out build/signoff/ci_function
 
 ci-model:
-	for name in inband guardband tracking; do \
+	for name in inband guardband tracking timing; do \
 	  python3 model/molasse_model.py tests/cases/$$name || exit 1; \
 	done
 

@@ -191,3 +191,23 @@ proc report_setup_by_unit {file count} {
   close $report
   puts "flow: setup by unit in $file\n[exec cat $file]"
 }
+
+# Run repair_design with the SRAM pin drivers open to it, because the
+# resizer cannot buffer a net whose load is dont_touch (RSZ-3006), and stop
+# if it changed a driver's size
+proc repair_design_around_pin_drivers {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *.u_pin* [$inst getName]] && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend drivers $inst
+    }
+  }
+  repair_design
+  foreach inst $drivers {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__buf_16"} {
+      error "flow: repair_design changed [$inst getName] to [[$inst getMaster] getName]"
+    }
+    $inst setDoNotTouch 1
+  }
+}

@@ -56,7 +56,7 @@ report_tns
 # Repair what the routed wires break, with the changed nets rerouted at once
 set hold_margin 0.15
 global_route -start_incremental
-repair_design
+repair_design_around_pin_drivers
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

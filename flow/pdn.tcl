@@ -40,15 +40,15 @@ set length [expr {round($supply_pin_length * $dbu)}]
 set met5 [[ord::get_db_tech] findLayer met5]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
+  set bterm [odb::dbBTerm_create $net $net_name]
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
   set pins 0
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire getTechLayer] ne $met5 || [$wire isVia]} continue
       if {[$wire xMin] > [$die xMin] || [$wire xMax] < [$die xMax]} continue
       foreach side {west east} {
-        set bterm [odb::dbBTerm_create $net ${net_name}_${side}_$pins]
-        $bterm setSigType [$net getSigType]
-        $bterm setIoType INOUT
         set bpin [odb::dbBPin_create $bterm]
         if {$side eq "west"} {
           odb::dbBox_create $bpin $met5 [$die xMin] [$wire yMin] [expr {[$die xMin] + $length}] [$wire yMax]

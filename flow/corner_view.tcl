@@ -1,0 +1,66 @@
+# Molasse-EVM timing view of one corner
+
+source flow/config.tcl
+source flow/common.tcl
+read_db $::env(FINAL_ODB)
+set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+set block [ord::get_db_block]
+
+# Drop the supply terminals, which the model would list as signal pins, and
+# rebuild the timer's netlist, which keeps the ports that it read
+foreach net_name {VDD VSS} {
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+ord::design_created
+
+# Load this corner's library alone. With several corners in one session,
+# the fast view gets the slow corner's clock-to-output. The SRAMs have a
+# typical view only.
+read_liberty $kit_lib_dir/sky130_fd_sc_hd__$corner.lib
+foreach sram $srams {
+  read_liberty $kit_copy_dir/${sram}_TT_1p8V_25C.lib
+}
+
+# Extract with the kit's RC rules for the corner: maximum at the slow
+# corner, minimum at the fast one
+set rc_corner [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+set spef_file $view_dir/${top}_$corner.spef
+define_process_corner -ext_model_index 0 $rc_corner
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_corner.calibre
+write_spef $spef_file
+if {![file exists $spef_file]} {
+  error "views: extraction of $corner gave no parasitics"
+}
+read_spef $spef_file
+puts "views: wrote $spef_file"
+
+# Stop on a driver that the extraction missed
+utl::teeStringBegin
+report_parasitic_annotation -report_unannotated
+set text [utl::teeStringEnd]
+if {![regexp {Found 0 unannotated drivers} $text] || ![regexp {Found 0 partially unannotated drivers} $text]} {
+  error "views: parasitics of $corner do not cover every driver"
+}
+
+# Read the functional constraints without set_driving_cell, because the
+# model would count the port driver into every arc
+set file [open constraints/func.sdc]
+set text [read $file]
+close $file
+if {![regsub -all -line {^\s*set_driving_cell\M.*$} $text "" text]} {
+  error "views: no set_driving_cell in constraints/func.sdc"
+}
+set file [file tempfile sdc_file func_view.sdc]
+puts $file $text
+close $file
+set ::clock_tree_built 1
+read_constraints $sdc_file
+file delete $sdc_file
+
+# Model
+set lib_file $view_dir/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $lib_file
+puts "views: wrote $lib_file"
