@@ -18,7 +18,7 @@ SDC      := constraints/func.sdc constraints/crossings.sdc
 SRAMS    := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT      := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef $(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: all kit synth floorplan pdn place cts groute route eco finish gds views check-floorplan early clock-report gray-bus ci-flow clean FORCE
+.PHONY: all kit synth floorplan pdn place cts groute route eco finish gds views check-floorplan early clock-report gray-bus signoff ci-flow clean FORCE
 
 all: views
 
@@ -83,8 +83,9 @@ $(BUILD)/7_route.odb: $(BUILD)/stamps/route.hash | $(BUILD)/logs $(BUILD)/report
 	STAGE_ODB=$@ $(OPENROAD) flow/check_stage.tcl 2>&1 | tee -a $(BUILD)/logs/7_route.log
 
 # Checks on the placed database
-check-floorplan: $(BUILD)/4_place.odb
-	FLOORPLAN_ODB=$(BUILD)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+FLOORPLAN_ODB ?= $(BUILD)/4_place.odb
+check-floorplan: $(FLOORPLAN_ODB)
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
 early: $(BUILD)/4_place.odb
 	signoff run signoff/molasse_evm.toml --early $(BUILD)/4_place.odb
@@ -162,11 +163,22 @@ $(VIEW_FILES) &: $(BUILD)/stamps/views.hash | $(BUILD)/logs
 	cp $(BUILD)/final.gds $(VIEWS)/molasse_evm.gds
 	cp $(SDC) constraints/shift.sdc $(VIEWS)/
 
+# Full sign-off from the routed database: the sign-off command in every mode
+# and corner, then the project's own checks on the same layout and its
+# extracted parasitics. Every check runs, and the target fails if any did.
+SIGNOFF_SPEF := build/signoff/molasse_evm/parasitics
+signoff: $(VIEW_FILES)
+	status=0; \
+	signoff run signoff/molasse_evm.toml || status=1; \
+	$(MAKE) gray-bus clock-report CHECK_ODB=$(BUILD)/final.odb SPEF_DIR=$(SIGNOFF_SPEF) || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_ODB=$(BUILD)/final.odb || status=1; \
+	exit $$status
+
 # Checks of every landing
 ci: ci-function ci-model ci-flow
 
 ci-function:
-	signoff run signoff/molasse_evm.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run signoff/molasse_evm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-model:
 	for name in inband guardband tracking timing; do \

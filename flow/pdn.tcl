@@ -40,7 +40,10 @@ set length [expr {round($supply_pin_length * $dbu)}]
 set met5 [[ord::get_db_tech] findLayer met5]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set bterm [odb::dbBTerm_create $net $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
   set pins 0

@@ -35,7 +35,8 @@ set aspect [expr {$core_width / $core_height}]
 result outline [expr {abs($aspect - $aspect_ratio) < 0.02}] \
   [format "core %.1f x %.1f um, %.3f:1 against %.1f:1" $core_width $core_height $aspect $aspect_ratio]
 
-# Utilization, counted as cells and macros over the core, taps aside
+# Utilization, counted as cells and macros over the core, taps and fill
+# aside
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -45,7 +46,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[$master getName] ne $tap_cell} {
+  } elseif {[$master getName] ne $tap_cell && [$master getName] ni $fill_cells} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
