@@ -1,20 +1,22 @@
 # Clock tree construction
 
-# Split a list of {item x y} into groups of at most size items, halving the
-# longer side of the bounding box each time, so that every group is compact
-proc bisect {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
+# Split a list of {item x y} into groups of at most size items, and at most
+# extent um across where one is given, halving the longer side of the
+# bounding box each time, so that every group is compact
+proc bisect {items size {extent 0}} {
   set xs [lmap item $items { lindex $item 1 }]
   set ys [lmap item $items { lindex $item 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wide [expr {$extent > 0 && $width + $height > $extent * $::clock_dbu}]
+  if {[llength $items] <= 1 || ([llength $items] <= $size && !$wide)} {
+    return [list $items]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [bisect [lrange $sorted $half end] $size]]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $extent] \
+    [bisect [lrange $sorted $half end] $size $extent]]
 }
 
 proc centroid {items} {
@@ -235,7 +237,7 @@ proc build_clock_tree {clock depth} {
         }
       }
       set index 0
-      foreach group [bisect $gated $::clock_gate_fanout] {
+      foreach group [bisect $gated $::clock_gate_fanout $::clock_leaf_extent] {
         set gate [clock_gate_copy $inst $index $group]
         lappend leaf_items [list [$gate findITerm CLK] {*}[centroid $group]]
         incr index
@@ -245,7 +247,12 @@ proc build_clock_tree {clock depth} {
     } elseif {[$master isBlock]} {
       set point [iterm_location $iterm]
       set name ${clock}_macro_[incr macros]
-      lappend leaf_items [list [clock_buffer $name $::clock_leaf_cell $point [list $iterm]] {*}$point]
+      set input $iterm
+      set stage [llength $::clock_macro_cells]
+      foreach cell [lreverse $::clock_macro_cells] {
+        set input [clock_buffer ${name}_[incr stage -1] $cell $point [list $input]]
+      }
+      lappend leaf_items [list $input {*}$point]
     } elseif {[$master isSequential]} {
       lappend registers [list $iterm {*}[iterm_location $iterm]]
     } else {
@@ -257,9 +264,16 @@ proc build_clock_tree {clock depth} {
 
   # Leaves
   set index 0
-  foreach group [bisect $registers $::clock_leaf_size] {
+  foreach group [bisect $registers $::clock_leaf_size $::clock_leaf_extent] {
     set point [centroid $group]
-    lappend leaf_items [list [clock_buffer ${clock}_leaf_$index $::clock_leaf_cell $point \
+    set cell $::clock_leaf_cell
+    foreach {count small} $::clock_small_leaves {
+      if {[llength $group] <= $count} {
+        set cell $small
+        break
+      }
+    }
+    lappend leaf_items [list [clock_buffer ${clock}_leaf_$index $cell $point \
       [lmap item $group { lindex $item 0 }]] {*}$point]
     incr index
   }

@@ -69,7 +69,7 @@ puts "eco: [dict size $touched] nets to route again"
 
 # Route what changed
 global_route -end_incremental
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route \
   -output_drc $report_dir/eco_drc.rpt -or_seed 7 -verbose 0
 global_connect
 check_supplies

@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 # router repeat its run.
 set route_seed 7
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route \
   -output_drc $report_dir/route_drc.rpt -or_seed $route_seed -verbose 1
 
 # Repair the antenna faults that the final wires show, then route the
@@ -28,7 +28,7 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
   detailed_placement
   global_connect
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+  detailed_route \
     -output_drc $report_dir/route_drc.rpt -or_seed $route_seed -verbose 1
 }
 
