@@ -18,7 +18,7 @@ SDC      := constraints/func.sdc constraints/crossings.sdc
 SRAMS    := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT      := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef $(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: all kit synth floorplan pdn place cts groute route eco finish gds views check-floorplan early clock-report gray-bus signoff ci-flow clean FORCE
+.PHONY: all kit synth floorplan pdn place cts groute route eco finish gds views check-floorplan early clock-report gray-bus scan-sim four-state signoff ci-flow clean FORCE
 
 all: views
 
@@ -163,15 +163,58 @@ $(VIEW_FILES) &: $(BUILD)/stamps/views.hash | $(BUILD)/logs
 	cp $(BUILD)/final.gds $(VIEWS)/molasse_evm.gds
 	cp $(SDC) constraints/shift.sdc $(VIEWS)/
 
+# Scan shift simulation through every chain of a placed or routed database.
+# The chain files come from the stitching at placement and hold for every
+# later stage of the same run.
+SCAN_ODB    ?= $(BUILD)/final.odb
+SCAN_CHAINS ?= $(BUILD)/reports
+SCAN_RUN    := build/scan/$(basename $(notdir $(SCAN_ODB)))
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+scan-sim:
+	rm -rf $(SCAN_RUN)
+	mkdir -p $(SCAN_RUN)/chains
+	cp $(SCAN_CHAINS)/scan_chain_*.txt $(SCAN_RUN)/chains/
+	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$(SCAN_RUN)/netlist.v $(OPENROAD) scripts/scan_netlist.tcl
+	python3 scripts/scan_bench.py --chains $(SCAN_RUN)/chains --netlist $(SCAN_RUN)/netlist.v --out $(SCAN_RUN)
+	verilator --binary --timing -j $(THREADS) -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
+	  --top-module scan_flush_tb -Mdir $(SCAN_RUN)/obj -o scan_flush \
+	  $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	  $(foreach sram,$(SRAMS),$(SCAN_RUN)/$(sram).v) $(SCAN_RUN)/netlist.v $(SCAN_RUN)/scan_flush_tb.sv \
+	  > $(SCAN_RUN)/verilator.log 2>&1 || { tail -20 $(SCAN_RUN)/verilator.log; exit 1; }
+	$(SCAN_RUN)/obj/scan_flush | tee $(SCAN_RUN)/scan_flush.log
+
+# Four-state simulation of the RTL from unknown state through every reset.
+# The SRAM models are copied with their messages off and their array
+# declared ahead of its first use, which Icarus needs.
+FOUR_STATE := build/four_state
+
+four-state:
+	mkdir -p $(FOUR_STATE)
+	for sram in $(SRAMS); do \
+	  sed -e 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
+	      -e '/^reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/d' \
+	      -e '/parameter T_HOLD/a reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];' \
+	      $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$$sram.v > $(FOUR_STATE)/$$sram.v; \
+	done
+	iverilog -g2012 -gno-assertions -DFUNCTIONAL -DUNIT_DELAY= -s four_state_tb -o $(FOUR_STATE)/four_state.vvp \
+	  $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(foreach sram,$(SRAMS),$(FOUR_STATE)/$(sram).v) \
+	  $(RTL_FILES) tb/four_state_tb.sv 2>&1 | { grep -v 'constant selects in always_' || true; }
+	vvp -n $(FOUR_STATE)/four_state.vvp | tee $(FOUR_STATE)/four_state.log
+
 # Full sign-off from the routed database: the sign-off command in every mode
 # and corner, then the project's own checks on the same layout and its
 # extracted parasitics. Every check runs, and the target fails if any did.
 SIGNOFF_SPEF := build/signoff/molasse_evm/parasitics
+SIGNOFF_ARGS ?=
 signoff: $(VIEW_FILES)
 	status=0; \
-	signoff run signoff/molasse_evm.toml || status=1; \
+	signoff run signoff/molasse_evm.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) gray-bus clock-report CHECK_ODB=$(BUILD)/final.odb SPEF_DIR=$(SIGNOFF_SPEF) || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) scan-sim SCAN_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) four-state || status=1; \
 	exit $$status
 
 # Checks of every landing

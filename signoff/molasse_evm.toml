@@ -3,6 +3,10 @@
 include = "signoff/molasse_evm.limits.toml"
 design = "design.json"
 
+# 45,000 cells and eight macros, flat: every tool gets four times its
+# default time
+patience = 4
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
