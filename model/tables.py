@@ -45,6 +45,44 @@ def cordic_angles(iterations=16, turn_bits=18):
     return [int(round(math.atan(2.0 ** -i) / (2 * math.pi) * 2 ** turn_bits)) for i in range(iterations)]
 
 
+def literal(width, value):
+    return f"{width}'sd{value}" if value >= 0 else f"-{width}'sd{-value}"
+
+
+def vector_lines(name, accessor, width, values):
+    """A table read at elaboration: one packed vector, entry 0 leftmost."""
+    lines = [f"  localparam logic [0:{len(values)}*{width}-1] {name} = {{"]
+    lines += [f"    {literal(width, v)}," for v in values]
+    lines[-1] = lines[-1].rstrip(",")
+    lines += [
+        "  };",
+        "",
+        f"  function automatic int {accessor}(int index);",
+        f"    return $signed({name}[{width} * index +: {width}]);",
+        "  endfunction",
+        "",
+    ]
+    return lines
+
+
+def rom_lines(accessor, width, values):
+    """A table read at run time: an array inside its function."""
+    lines = [
+        f"  function automatic int {accessor}(int index);",
+        f"    logic signed [{width - 1}:0] entry [0:{len(values) - 1}];",
+        "    entry = '{",
+    ]
+    lines += [f"      {literal(width, v)}," for v in values]
+    lines[-1] = lines[-1].rstrip(",")
+    lines += [
+        "    };",
+        "    return entry[index];",
+        "  endfunction",
+        "",
+    ]
+    return lines
+
+
 def write_package(path):
     taps = filter_taps()
     real, imag = rotation_table()
@@ -57,20 +95,19 @@ def write_package(path):
         "",
         f"  localparam int FILTER_TAPS = {FILTER_TAPS};",
         "",
+        "  // Read every table through a function that returns an int, because",
+        "  // Icarus takes no array parameter and drops the sign of an int' cast",
+        "  // in a constant function. The tables that size the data path are",
+        "  // plain vectors, so that Icarus can evaluate them at elaboration.",
     ]
-    lines.append(f"  localparam logic signed [15:0] FILTER_COEF [0:{FILTER_TAPS // 2 - 1}] = '{{")
-    lines += [f"    16'sd{v}," if v >= 0 else f"    -16'sd{-v}," for v in taps[: FILTER_TAPS // 2]]
-    lines[-1] = lines[-1].rstrip(",")
-    lines += ["  };", ""]
-    lines.append("  localparam logic signed [19:0] CORDIC_ANGLE [0:15] = '{")
-    lines += [f"    20'sd{v}," for v in angles]
-    lines[-1] = lines[-1].rstrip(",")
-    lines += ["  };", ""]
-    for name, values in (("ROTATION_RE", real), ("ROTATION_IM", imag)):
-        lines.append(f"  localparam logic signed [15:0] {name} [0:{ROTATION_POINTS - 1}] = '{{")
-        lines += [f"    16'sd{v}," if v >= 0 else f"    -16'sd{-v}," for v in values]
-        lines[-1] = lines[-1].rstrip(",")
-        lines += ["  };", ""]
+    lines += vector_lines("FILTER_COEF", "filter_coef", 16, taps[: FILTER_TAPS // 2])
+    lines += vector_lines("CORDIC_ANGLE", "cordic_angle", 20, angles)
+    lines += [
+        "  // The rotation tables are indexed at run time. An array keeps them a",
+        "  // ROM lookup in synthesis, as an indexed vector would not.",
+    ]
+    lines += rom_lines("rotation_re", 16, real)
+    lines += rom_lines("rotation_im", 16, imag)
     lines += ["endpackage", ""]
     pathlib.Path(path).write_text("\n".join(lines))
 

@@ -43,7 +43,7 @@ module channel_filter
     int width;
     width = 2;
     for (int n = 0; n < PAIRS; n++) begin
-      while (int'(FILTER_COEF[n]) < -(1 << (width - 1)) || int'(FILTER_COEF[n]) > (1 << (width - 1)) - 1) begin
+      while (filter_coef(n) < -(1 << (width - 1)) || filter_coef(n) > (1 << (width - 1)) - 1) begin
         width++;
       end
     end
@@ -55,7 +55,7 @@ module channel_filter
     int width;
     bound = 0;
     for (int n = 0; n < PAIRS; n++) begin
-      bound += 65536 * ((FILTER_COEF[n] < 0) ? -longint'(FILTER_COEF[n]) : longint'(FILTER_COEF[n]));
+      bound += 65536 * ((filter_coef(n) < 0) ? -longint'(filter_coef(n)) : longint'(filter_coef(n)));
     end
     width = product_bits;
     while ((longint'(1) << (width - 1)) <= bound) begin
@@ -92,11 +92,10 @@ module channel_filter
   logic [3:0][AGE_BITS-1:0]      branch_history;
   job_t                          arriving;
 
-  assign arriving.branch = in_branch;
-  assign arriving.start = in_start;
-  assign arriving.position = write_position[in_branch];
-
   always_comb begin
+    arriving.branch = in_branch;
+    arriving.start = in_start;
+    arriving.position = write_position[in_branch];
     if (in_start) begin
       arriving.history = '0;
     end else if (branch_history[in_branch] == AGE_BITS'(TAPS - 1)) begin
@@ -271,6 +270,14 @@ module channel_filter
     end
   end
 
+  // Copy out the stages whose fields are read below, because Icarus
+  // cannot select a field of an unpacked array element
+  control_t resolve_control;
+  control_t result_control;
+
+  assign resolve_control = control[6];
+  assign result_control  = control[7];
+
   // Capture the read data straight from the macros. Port 1 data is
   // captured north of the macros and registered once more on this side.
   logic [1:0][31:0] near_data;
@@ -300,9 +307,11 @@ module channel_filter
     digits_t           digits;
     bits = {(2 * DIGITS)'(tap), 1'b0};
     for (int digit = 0; digit < DIGITS; digit++) begin
-      digits[digit].negative = bits[2 * digit + 2];
-      digits[digit].one = bits[2 * digit + 1] ^ bits[2 * digit];
-      digits[digit].two = (bits[2 * digit +: 3] == 3'b100) || (bits[2 * digit +: 3] == 3'b011);
+      digit_t value;
+      value.negative = bits[2 * digit + 2];
+      value.one = bits[2 * digit + 1] ^ bits[2 * digit];
+      value.two = (bits[2 * digit +: 3] == 3'b100) || (bits[2 * digit +: 3] == 3'b011);
+      digits[digit] = value;
     end
     return digits;
   endfunction
@@ -311,9 +320,9 @@ module channel_filter
   digits_t far_digits [STEPS];
 
   for (genvar step = 0; step < STEPS; step++) begin : g_tap
-    assign near_digits[step] = recode(int'(FILTER_COEF[2 * step]));
+    assign near_digits[step] = recode(filter_coef(2 * step));
     if (2 * step + 1 < PAIRS) begin : g_far
-      assign far_digits[step] = recode(int'(FILTER_COEF[2 * step + 1]));
+      assign far_digits[step] = recode(filter_coef(2 * step + 1));
     end else begin : g_none
       assign far_digits[step] = recode(0);
     end
@@ -407,15 +416,20 @@ module channel_filter
     logic [1:0][ACC_BITS-1:0]      total_i;
     logic [1:0][ACC_BITS-1:0]      total_q;
     logic                          total_clk;
+    control_t                      sum_control;
+    control_t                      product_control;
+
+    assign sum_control     = control[SUM_STAGE - 1];
+    assign product_control = control[PRODUCT_STAGE];
 
     if (side == 0) begin : g_near
       assign data = near_data;
-      assign keep_newer = control[2].keep[0];
-      assign keep_older = control[2].keep[1];
+      assign keep_newer = sum_control.keep[0];
+      assign keep_older = sum_control.keep[1];
     end else begin : g_far
       assign data = far_data;
-      assign keep_newer = control[3].keep[2];
-      assign keep_older = control[3].keep[3];
+      assign keep_newer = sum_control.keep[2];
+      assign keep_older = sum_control.keep[3];
     end
 
     // Drop samples from before the start
@@ -428,9 +442,9 @@ module channel_filter
       sum_i <= SUM_BITS'(newer_i) + SUM_BITS'(older_i);
       sum_q <= SUM_BITS'(newer_q) + SUM_BITS'(older_q);
       if (side == 0) begin
-        digits <= near_digits[control[SUM_STAGE - 1].step];
+        digits <= near_digits[sum_control.step];
       end else begin
-        digits <= far_digits[control[SUM_STAGE - 1].step];
+        digits <= far_digits[sum_control.step];
       end
     end
 
@@ -458,14 +472,14 @@ module channel_filter
     logic [1:0][ACC_BITS-1:0] partial_i;
     logic [1:0][ACC_BITS-1:0] partial_q;
 
-    assign own_i = control[PRODUCT_STAGE].first ? '0 : total_i;
-    assign own_q = control[PRODUCT_STAGE].first ? '0 : total_q;
+    assign own_i = product_control.first ? '0 : total_i;
+    assign own_q = product_control.first ? '0 : total_q;
     assign partial_i = carry_save(own_i[0], own_i[1], product_i[0]);
     assign partial_q = carry_save(own_q[0], own_q[1], product_q[0]);
 
     clock_gate u_total_gate (
       .clk      (clk),
-      .enable   (control[PRODUCT_STAGE].valid),
+      .enable   (product_control.valid),
       .scan_en  (scan_en),
       .gated_clk(total_clk)
     );
@@ -486,8 +500,8 @@ module channel_filter
       logic [1:0][ACC_BITS-1:0] joined_i;
       logic [1:0][ACC_BITS-1:0] joined_q;
 
-      assign near_part_i = control[PRODUCT_STAGE].last ? near_total_i : '0;
-      assign near_part_q = control[PRODUCT_STAGE].last ? near_total_q : '0;
+      assign near_part_i = product_control.last ? near_total_i : '0;
+      assign near_part_q = product_control.last ? near_total_q : '0;
       assign merged_i = carry_save(product_i[1], near_part_i[0], near_part_i[1]);
       assign merged_q = carry_save(product_q[1], near_part_q[0], near_part_q[1]);
       assign joined_i = carry_save(partial_i[0], partial_i[1], merged_i[0]);
@@ -506,7 +520,7 @@ module channel_filter
   logic signed [ACC_BITS-1:0] final_i;
   logic signed [ACC_BITS-1:0] final_q;
 
-  assign resolve_ready = control[6].valid && control[6].last;
+  assign resolve_ready = resolve_control.valid && resolve_control.last;
 
   clock_gate u_resolve_gate (
     .clk      (clk),
@@ -536,7 +550,7 @@ module channel_filter
   logic result_clk;
   logic result_ready;
 
-  assign result_ready = control[7].valid && control[7].last;
+  assign result_ready = result_control.valid && result_control.last;
 
   clock_gate u_result_gate (
     .clk      (clk),
@@ -558,8 +572,8 @@ module channel_filter
     end else begin
       out_valid <= result_ready;
       if (result_ready) begin
-        out_branch <= control[7].branch;
-        out_start <= control[7].start;
+        out_branch <= result_control.branch;
+        out_start <= result_control.start;
       end
     end
   end

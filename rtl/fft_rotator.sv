@@ -100,9 +100,9 @@ module fft_rotator
     if (table_index == 8'd0) begin
       factor_re = {18'd32768, 1'b0};
     end else begin
-      factor_re = {18'(ROTATION_RE[table_index]), 1'b0};
+      factor_re = {18'(rotation_re(table_index)), 1'b0};
     end
-    factor_im = {ROTATION_IM[table_index], 1'b0};
+    factor_im = {16'(rotation_im(table_index)), 1'b0};
   end
 
   always_ff @(posedge clk) begin

@@ -33,7 +33,7 @@ module nco_mixer
     high = 32767;
     for (int step = 1; step < iteration; step++) begin
       int angle;
-      angle = int'(CORDIC_ANGLE[step]);
+      angle = cordic_angle(step);
       low = (angle > low - angle) ? angle : low - angle;
       high = (high - angle > angle - 1) ? high - angle : angle - 1;
     end
@@ -221,7 +221,7 @@ module nco_mixer
       logic signed [NEXT_Z_BITS-1:0] next_z;
       logic signed [Z_BITS:0]        wide_angle;
 
-      assign wide_angle = (Z_BITS + 1)'(CORDIC_ANGLE[iteration]);
+      assign wide_angle = (Z_BITS + 1)'(cordic_angle(iteration));
 
       always_comb begin
         if (!z[Z_BITS-1]) begin

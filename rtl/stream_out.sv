@@ -110,7 +110,7 @@ module stream_out (
     gated_register #(.WIDTH(39)) u_entry (
       .clk    (clk),
       .scan_en(scan_en),
-      .enable (pkt_valid && hold_write[1:0] == entry),
+      .enable (pkt_valid && hold_write[1:0] == 2'(entry)),
       .d      ({pkt_first, pkt_last, pkt_length, pkt_data}),
       .q      (hold_word[entry])
     );
@@ -222,17 +222,19 @@ module stream_out (
     gated_register #(.WIDTH(33)) u_entry (
       .clk    (clk),
       .scan_en(scan_en),
-      .enable (store && fifo_write[4:0] == entry),
+      .enable (store && fifo_write[4:0] == 5'(entry)),
       .d      (store_word),
       .q      (fifo_word[entry])
     );
   end
 
   // Load the stream register whenever it is empty or taken
-  logic fifo_empty;
-  logic output_load;
+  logic        fifo_empty;
+  logic        output_load;
+  logic [32:0] fifo_head;
 
   assign fifo_empty  = fifo_count == 6'd0;
+  assign fifo_head   = fifo_word[fifo_read[4:0]];
   assign output_load = !axis_tvalid || axis_tready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -240,6 +242,7 @@ module stream_out (
       fifo_write  <= 6'd0;
       fifo_read   <= 6'd0;
       axis_tvalid <= 1'b0;
+      axis_tlast  <= 1'b0;
     end else begin
       if (store) begin
         fifo_write <= fifo_write + 6'd1;
@@ -248,17 +251,18 @@ module stream_out (
         axis_tvalid <= !fifo_empty;
       end
       if (output_load && !fifo_empty) begin
-        fifo_read <= fifo_read + 6'd1;
+        fifo_read  <= fifo_read + 6'd1;
+        axis_tlast <= fifo_head[32];
       end
     end
   end
 
-  gated_register #(.WIDTH(33)) u_output (
+  gated_register #(.WIDTH(32)) u_output (
     .clk    (clk),
     .scan_en(scan_en),
     .enable (output_load && !fifo_empty),
-    .d      (fifo_word[fifo_read[4:0]]),
-    .q      ({axis_tlast, axis_tdata})
+    .d      (fifo_head[31:0]),
+    .q      (axis_tdata)
   );
 
   // Check the sizing assumptions

@@ -295,6 +295,19 @@ module tracker_eq (
 
   assign load_work = in_head && step == 5'd0;
 
+  // Select the branch's sums ahead of the port connections below, because
+  // Icarus cannot elaborate a part of a variable word select in a port
+  // connection
+  logic [47:0] error_saved;
+  logic [47:0] reference_saved;
+  logic [39:0] slope_re_saved;
+  logic [39:0] slope_im_saved;
+
+  assign error_saved     = error_bank[branch];
+  assign reference_saved = reference_bank[branch];
+  assign slope_re_saved  = slope_re_bank[branch];
+  assign slope_im_saved  = slope_im_bank[branch];
+
   logic [31:0]        gain_work;
   logic [31:0]        gain_new;
   logic signed [15:0] gain_re;
@@ -324,7 +337,7 @@ module tracker_eq (
     .clk    (clk),
     .scan_en(scan_en),
     .enable (load_work || error_low_update),
-    .d      (load_work ? error_bank[branch][23:0] : error_low_sum),
+    .d      (load_work ? error_saved[23:0] : error_low_sum),
     .q      (error_low)
   );
 
@@ -332,7 +345,7 @@ module tracker_eq (
     .clk    (clk),
     .scan_en(scan_en),
     .enable (load_work || error_update),
-    .d      (load_work ? error_bank[branch][47:24] : error_high_sum),
+    .d      (load_work ? error_saved[47:24] : error_high_sum),
     .q      (error_high)
   );
 
@@ -348,7 +361,7 @@ module tracker_eq (
     .clk    (clk),
     .scan_en(scan_en),
     .enable (load_work || reference_low_update),
-    .d      (load_work ? reference_bank[branch][23:0] : reference_low_sum),
+    .d      (load_work ? reference_saved[23:0] : reference_low_sum),
     .q      (reference_low)
   );
 
@@ -356,7 +369,7 @@ module tracker_eq (
     .clk    (clk),
     .scan_en(scan_en),
     .enable (load_work || reference_update),
-    .d      (load_work ? reference_bank[branch][47:24] : reference_high_sum),
+    .d      (load_work ? reference_saved[47:24] : reference_high_sum),
     .q      (reference_high)
   );
 
@@ -372,7 +385,7 @@ module tracker_eq (
     .clk    (clk),
     .scan_en(scan_en),
     .enable (load_work || slope_re_low_update),
-    .d      (load_work ? slope_re_bank[branch][19:0] : slope_re_low_sum),
+    .d      (load_work ? slope_re_saved[19:0] : slope_re_low_sum),
     .q      (slope_re_low)
   );
 
@@ -380,7 +393,7 @@ module tracker_eq (
     .clk    (clk),
     .scan_en(scan_en),
     .enable (load_work || slope_re_update),
-    .d      (load_work ? slope_re_bank[branch][39:20] : slope_re_high_sum),
+    .d      (load_work ? slope_re_saved[39:20] : slope_re_high_sum),
     .q      (slope_re_high)
   );
 
@@ -396,7 +409,7 @@ module tracker_eq (
     .clk    (clk),
     .scan_en(scan_en),
     .enable (load_work || slope_im_low_update),
-    .d      (load_work ? slope_im_bank[branch][19:0] : slope_im_low_sum),
+    .d      (load_work ? slope_im_saved[19:0] : slope_im_low_sum),
     .q      (slope_im_low)
   );
 
@@ -404,7 +417,7 @@ module tracker_eq (
     .clk    (clk),
     .scan_en(scan_en),
     .enable (load_work || slope_im_update),
-    .d      (load_work ? slope_im_bank[branch][39:20] : slope_im_high_sum),
+    .d      (load_work ? slope_im_saved[39:20] : slope_im_high_sum),
     .q      (slope_im_high)
   );
 
