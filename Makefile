@@ -18,7 +18,7 @@ SDC      := constraints/func.sdc constraints/crossings.sdc
 SRAMS    := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT      := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef $(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: all kit synth floorplan pdn place cts groute route eco finish gds views check-floorplan early clock-report gray-bus scan-sim four-state signoff ci-flow clean FORCE
+.PHONY: all kit synth floorplan pdn place cts groute route eco finish gds views check-floorplan early clock-report gray-bus scan-sim four-state picture signoff ci-flow clean FORCE
 
 all: views
 
@@ -202,6 +202,12 @@ four-state:
 	  $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(foreach sram,$(SRAMS),$(FOUR_STATE)/$(sram).v) \
 	  $(RTL_FILES) tb/four_state_tb.sv 2>&1 | { grep -v 'constant selects in always_' || true; }
 	vvp -n $(FOUR_STATE)/four_state.vvp | tee $(FOUR_STATE)/four_state.log
+
+# Layout picture of the README, from any stage
+PICTURE_ODB ?= $(BUILD)/final.odb
+picture: $(PICTURE_ODB) | $(BUILD)/reports
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(BUILD)/reports/layout_boxes.txt $(OPENROAD) scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/reports/layout_boxes.txt doc/images/layout.png
 
 # Full sign-off from the routed database: the sign-off command in every mode
 # and corner, then the project's own checks on the same layout and its

@@ -91,7 +91,7 @@ set met5_strap       {width 3.2 pitch 27.2 offset 13.6}
 set supply_pin_length 4.0
 
 # Placement
-set place_density    0.55
+set place_density    0.40
 set tap_distance     14
 
 # Timing repair after placement
