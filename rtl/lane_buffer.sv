@@ -140,18 +140,13 @@ module lane_buffer (
 
   // Write the lane word into its entry
   for (genvar index = 0; index < 16; index++) begin : g_entry
-    logic entry_clk;
-
-    clock_gate u_entry_gate (
-      .clk      (lane_clk),
-      .enable   (write_enable && (wr_binary[3:0] == index)),
-      .scan_en  (scan_en),
-      .gated_clk(entry_clk)
+    gated_register #(.WIDTH(34)) u_entry (
+      .clk    (lane_clk),
+      .scan_en(scan_en),
+      .enable (write_enable && (wr_binary[3:0] == 4'(index))),
+      .d      ({lane_frame_start, lane_valid, lane_iq}),
+      .q      (entry[index])
     );
-
-    always_ff @(posedge entry_clk) begin
-      entry[index] <= {lane_frame_start, lane_valid, lane_iq};
-    end
   end
 
   // ---------------------------------------------------------------

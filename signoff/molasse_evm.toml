@@ -46,6 +46,11 @@ output_pct = [0.0, 40.0]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "The SRAM views limit these pins to 0.04 ns, which no kit cell reaches at the slow corner: a sky130_fd_sc_hd__buf_16 placed at the pin gives about 0.046 ns into one pin. Each pin has such a driver in its wrapper and is held to the SDC's limit."
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "Every register is a whole 32-bit word, so the byte offset in paddr[1:0] selects nothing. The slave starts an access on psel in the setup phase and holds pready low until the core answers, so penable carries nothing that it needs."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -67,7 +72,7 @@ reason = "The lane's hold level and overflow toggle cross to the core, and the c
 # APB handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.req*", "u_csr.ack*"]
+from = ["u_apb.req_reg", "u_csr.ack_reg"]
 reason = "Request and acknowledge of the APB handshake, each through a sync_2ff"
 
 [[crossing]]
@@ -78,7 +83,7 @@ reason = "Address, data and direction held by the APB slave from the request unt
 # Lane buffer words
 [[crossing]]
 scheme = "qualified"
-from = ["g_lane*.u_buffer.entry*"]
+from = ["g_lane*.u_buffer.g_entry*"]
 reason = "Buffer words written on the lane clock and read by the core only below the synchronized write pointer"
 
 # Resets
