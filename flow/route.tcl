@@ -2,6 +2,10 @@
 
 source flow/config.tcl
 source flow/common.tcl
+
+# Read the constraints as after the tree, so that the port budgets count
+# from the registers' mean clock arrival
+set ::clock_tree_built 1
 load_stage $::env(PREVIOUS_ODB)
 set report_dir $::env(REPORT_DIR)
 set_propagated_clock [all_clocks]
