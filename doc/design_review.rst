@@ -35,9 +35,8 @@ run that covers it. A covering entry names a run only once that run exists.
      - Port 1 capture registers north of the FIR macros, one more pipeline
        stage, 100 um between the FIR macros, and the signals of each gap
        counted against its tracks.
-     - Global route of the first placement (run r003): no overflow in the
-       middle-row gaps. The overflow of 178 lies along the macros' north
-       faces and is open.
+     - Global route of run r007: no overflow anywhere, none in the four
+       middle-row gaps, and a detailed route with no violation.
    * - R3
      - Deskew aligned once and never checked again. A dropped ``valid``, a
        lapped pointer, a spurious or late frame start, or a frame-start word
@@ -79,8 +78,10 @@ run that covers it. A covering entry names a run only once that run exists.
      - serious
      - One crossing file read by both modes, with the reason that no chain
        crosses a domain and D is never captured while ``scan_en`` is 1.
-     - Not yet run: sign-off timing of ``shift`` at the fast corner and the
-       Gray-bus script at ss and ff need the routed design.
+     - Sign-off timing of run r007: hold in ``shift`` at ff met, as in every
+       mode and corner (worst +0.029 ns). Gray-bus script on the same layout:
+       worst spread 0.749 ns and delay 1.508 ns at ss, 0.288 ns and 0.535 ns
+       at ff.
    * - R7
      - The SRAM address, mask and select pins carry a 0.04 ns transition limit
        that a buf_16 misses by about 6 ps at ss, and the north row had no
@@ -90,7 +91,9 @@ run that covers it. A covering entry names a run only once that run exists.
        the resizer; a 60 um channel west of every macro; a pin that still misses
        is listed under ``[[timing.macro_pin]]`` with its measured transition.
      - ``signoff run --early`` on the placed design passes (run r006). The
-       electrical items of sign-off timing at ss are not yet run.
+       electrical items at ss in run r007 list the SRAM pins under
+       ``[[timing.macro_pin]]`` and hold them to the SDC's limit; they fail on
+       other nets (slew on 642 pins, SRAM ``dout1`` loads), which is open.
    * - R8
      - The size table summed to 44,000 cells and the filter length moves the
        count by only about 100 cells a tap, so 40,000 could not be reached.
@@ -106,7 +109,9 @@ run that covers it. A covering entry names a run only once that run exists.
      - Trial clock tree on the first placement, root and trunk placed per the
        plan.
      - Trial tree (run r006): ``core_clk`` 4.45 to 6.09 ns and 1.64 ns of skew
-       at ss, over both caps and open. Lane clocks and ``pclk`` meet theirs.
+       at ss. The project's own H-tree (run r007): 2.33 to 4.54 ns and 2.20 ns
+       at ss with extracted parasitics, still over both caps and open. Lane
+       clocks and ``pclk`` meet theirs.
    * - S1
      - With the carrier at DC, the 12 subcarriers lie at odd multiples of
        7.5 kHz, halfway between FFT bins, so each splits between two bins. A
@@ -132,8 +137,8 @@ run that covers it. A covering entry names a run only once that run exists.
      - serious
      - Capture pulses one domain's clock at a time while the others are held
        (integration notes).
-     - Not yet run: a capture simulation per domain is planned with the scan
-       flush script.
+     - Not yet run: the capture simulation per domain is not written. The
+       scan flush simulation (run r007) covers shift only.
    * - S4
      - At six samples of skew plus most of a sample of phase and uneven pointer
        delays, the earliest lane can hold 8 words before the latest lane's

@@ -58,16 +58,31 @@ clock.
 Views and constraints
 ---------------------
 
-================== ==========================================================
-View               Content
-================== ==========================================================
-GDS                layout, macros included
-LEF                abstract with pins and met1 to met4 obstructions
-Liberty            timing model per corner (ss, tt, ff)
-Netlist            final Verilog netlist with scan
-SPEF               extracted parasitics per corner
-SDC                ``constraints/func.sdc`` and ``constraints/shift.sdc``
-================== ==========================================================
+``make views`` writes every view into ``build/views`` from the finished
+database. Each corner's Liberty and SPEF come from an OpenROAD session that
+holds only that corner's library.
+
+======================================= ==========================================================
+View                                    Content
+======================================= ==========================================================
+``molasse_evm.gds``                     layout with the standard cells and SRAM macros merged in
+``molasse_evm.lef``                     abstract, li1 to met4 blocked over the die, one ``VDD``
+                                        and one ``VSS`` pin on each met5 strap end
+``molasse_evm_<corner>.lib``            timing model for ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+``molasse_evm.v``, ``molasse_evm_pg.v`` final netlist with scan, without and with supply pins
+``molasse_evm_<corner>.spef``           parasitics extracted with the PDK's maximum, nominal and
+                                        minimum RC rules for ss, tt and ff
+``func.sdc``, ``shift.sdc``,            the block's constraints by mode and its crossings
+``crossings.sdc``
+======================================= ==========================================================
+
+The timing models are written from ``func.sdc`` without its
+``set_driving_cell``, so that no port driver is counted into an arc. They
+include the block's own 5 % derates and the 10 % on the SRAMs, so you must
+not derate this instance again. They cover the functional mode only.
+
+The supplies join the chip grid at both ends of every met5 strap, on the
+east and west edges. Met5 between the straps is free for the chip's routing.
 
 The SRAM macros have a typical Liberty view only, so every figure that rests
 on their timing at ss or ff is an estimate.

@@ -96,3 +96,14 @@ macros have a typical view only, so every timing figure is an estimate.
      - n/a
      - 48.5 % of 5.33 mm2
      - ``r006_placed_timing.rst``
+   * - r007 route
+     - 3058f37
+     - detailed route, fill, GDS, sign-off by group
+     - 44,885
+     - -2.824
+     - -21.32
+     - +0.029
+     - 0
+     - 0
+     - 49.4 % of 5.33 mm2
+     - ``r007_first_route.rst``

@@ -218,8 +218,11 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
       lappend high [$net getName]
       break
     }
@@ -258,7 +261,7 @@ result "supply layers" [expr {$strap_layers eq {met1 met4 met5}}] "straps on $st
 proc buffered_from {net} {
   while {![llength [$net getBTerms]]} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match *__buf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {__(buf|clkbuf|dlygate|dlymetal)[0-9a-z]*_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -300,7 +303,7 @@ proc buffered_driver {net} {
       return {none ""}
     }
     set inst [$driver getInst]
-    if {![string match *__buf_* [[$inst getMaster] getName]]} {
+    if {![regexp {__(buf|clkbuf|dlygate|dlymetal)[0-9a-z]*_[0-9]+$} [[$inst getMaster] getName]]} {
       return [list inst $inst]
     }
     set net [[$inst findITerm A] getNet]

@@ -9,36 +9,53 @@ PRB, transformed by a 128-point FFT, tracked, equalized and scored. Equalized
 points and EVM sums leave on a 32-bit AXI4-Stream, and configuration uses
 APB3. The block holds about 44,000 cells and eight SRAM macros.
 
-![Placed layout: macros blue, registers coloured by unit](doc/images/placed.png)
+![Routed layout of run r007: macros blue, cells coloured by unit](doc/images/layout.png)
 
-**Status: not signed off.** The design has reached placement with timing
-repair and a trial clock tree. Routing, GDS and the whole sign-off are the
-next milestone. Open items stand in `signoff/pending`. Timing figures rest on
-the SRAMs' typical-only view and are estimates.
+**Status: not signed off.** The first full pass (run r007) reached a routed,
+filled and streamed layout with no router violation and no antenna fault, and
+ran the sign-off command on it group by group. Setup at ss, the clock trees
+and the electrical checks miss, and no single full `make signoff` has
+completed yet. Every open item stands in `signoff/pending`. Timing figures
+rest on the SRAMs' typical-only view and are estimates.
+
+**RTL freeze.** The RTL is frozen at commit ddd182e. Synthesis gives 44,990
+cells and 535,703 um2 of cells after the scan swap, beside 1,994,830 um2 of
+SRAM macros. At 46 % utilization and 1.6:1 that is a core of 2,967.0 x
+1,855.0 um; on the row and macro grid the floorplan takes a core of
+2,920.54 x 1,825.12 um in a die of 2,940.66 x 1,846.00 um. From here an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 10 of 10 runs pass | 4b42edc, r005b | met in RTL simulation |
-| Branch-symbol period | 1,372 cycles | 1,371 | 77a9658, r005 | met |
-| Deskew latency | 8 cycles | 7 measured, 8 worst case by analysis | 77a9658, r005 | met |
-| Mutants caught, all modules | 26 of 30 | 25 | 4b42edc, r005b | open |
-| Mutants caught, control logic | 14 of 20 | 18 | 4b42edc, r005b | met |
-| Cells | about 40,000, ceiling 80,000 | 44,885 | 5aa2dc2, r006 | met |
-| Outline | 1.6:1 | 2,920.5 x 1,825.1 um core | 5aa2dc2, r006 | met |
-| Starting utilization | 46 % | sized at 46 %, 48.5 % after taps and repair | 5aa2dc2, r006 | met |
-| core_clk setup at ss, placed | 0 (milestone -0.65 ns) | -0.049 ns | 5aa2dc2, r006 | open |
-| Other clocks, setup at ss, placed | 0 | met | 5aa2dc2, r006 | met |
-| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 4.45-6.09 ns, 1.64 ns | 5aa2dc2, r006 | open |
-| Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | 2.13-2.48 ns, 0.25-0.32 ns | 5aa2dc2, r006 | met (trial tree) |
-| pclk insertion at ss | 4.0 ns | 1.22 ns | 5aa2dc2, r006 | met (trial tree) |
-| Early sign-off on the placed design | PARTIAL, no failure | 5 of 5 checks pass | 5aa2dc2, r006 | met |
-| Global-route overflow | 0 | 178 (none in the middle-row gaps) | 1189c65, r003 | open |
-| Hold in both modes at ss and ff, E1 | 0 | not run | | open |
-| Gray-bus spread and delay, E2 | 1.0 ns, 6.5 ns | not run | | open |
-| IR drop | 3 % | not run | | open |
-| Coverage | 90 % lines and branches | not run | | open |
+| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 9 of 9 runs pass, RTL and both netlists | 5a7cbed, r007 | met |
+| Branch-symbol period | 1,372 cycles | 1,371 | 5a7cbed, r007 | met |
+| Deskew latency | 8 cycles | 7 measured, 8 worst case by analysis | 5a7cbed, r007 | met |
+| Coverage | 90 % lines and branches | 99.3 % lines, 98.1 % branches | a78d0ed | met |
+| Mutants caught, all modules | 26 of 30 | 25 | a78d0ed | open |
+| Mutants caught, control logic | 14 of 20 | 18 | a78d0ed | met |
+| Cells | about 40,000, ceiling 80,000 | 44,990 | ddd182e | met |
+| Outline | 1.6:1 | 2,920.54 x 1,825.12 um core | 3058f37, r007 | met |
+| Starting utilization | 46 % | 49.4 % after taps, tree and repair | 3058f37, r007 | met |
+| Global-route overflow | 0 | 0 | 3058f37, r007 | met |
+| Router violations, antennas | 0 | 0, 0 | 3058f37, r007 | met |
+| Setup in both modes at ss and ff (E1) | 0 | -2.824 ns, func ss, from `axis_tready` | 3058f37, r007 | open |
+| Hold in both modes at ss and ff (E1) | 0 | +0.029 ns | 3058f37, r007 | met |
+| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.33-4.54 ns, 2.20 ns | 3058f37, r007 | open |
+| Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 1.87 ns, at most 0.45 ns | 3058f37, r007 | met |
+| pclk insertion at ss | 4.0 ns | 1.20 ns | 3058f37, r007 | met |
+| Clock-pin slew at tt | 150 ps | 1,017 ps | 3058f37, r007 | open |
+| Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 0.749 ns, 1.508 ns | 3058f37, r007 | met |
+| Scan flush through 16 chains | every flop in order | 11,368 flops pass | 3058f37, r007 | met |
+| Four-state run, control outputs known after reset | none unknown | none unknown | a78d0ed | met |
+| Slew, capacitance, port buffers | none over | 642, 104, 196 | 3058f37, r007 | open |
+| IR drop, DRC, LVS | 3 %, 0, 0 | not finished | | open |
+
+Run r007 used the flow of commit 3058f37 with the router options of commit
+f73a5c9, and the RTL before the `axis_tlast` reset; `runs/r007_first_route.rst`
+says what ran and what did not.
 
 ## Running
 
@@ -46,16 +63,19 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`make ci` runs the sign-off command on the lock, the design, the testbench
-and its mutants, checks the reference model against the committed test
-cases, runs the flow through placement, runs `signoff run --early` on the
-placed database and checks the floorplan and scan settings
-(`scripts/check_floorplan.tcl`). It takes about ten minutes. Later stages
-run by `make cts`, `make groute` and `make clock-report`. A `make signoff`
-that takes a clean checkout to GDS and the whole sign-off is not written yet.
+`make ci` runs the sign-off command on the lock, the design, the testbench,
+its coverage and its mutants, checks the reference model against the
+committed test cases, runs the flow through placement, runs
+`signoff run --early` on the placed database and checks the floorplan and
+scan settings (`scripts/check_floorplan.tcl`). It takes about 17 minutes on
+two cores.
 
-The layout picture is drawn by `scripts/layout_boxes.tcl` and
-`scripts/layout_picture.py` from the placed database.
+`make signoff` takes a clean checkout through every stage (`synth`,
+`floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish`,
+`gds`, `views`) and then runs the sign-off command and the project's own
+checks on the final layout: `gray-bus` and `clock-report` with the sign-off
+parasitics, `check-floorplan`, `scan-sim` and `four-state`. It takes several
+hours. `make picture` draws the layout picture from the final database.
 
 ## Tools
 
@@ -63,6 +83,7 @@ The project needs these installed tools, and copies none of their files:
 
 - `signoff`, the project's sign-off command (only SIGNOFF PASS is signed off)
 - Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog
+- KLayout's Python module (`$PYTHON_EXE`) for the stream and the picture
 - the sky130A PDK with `sky130_fd_sc_hd` and `sky130_sram_macros`
 - Python 3 with NumPy for the reference model
 
