@@ -80,11 +80,19 @@ grid            pass
 antenna         pass
 gatesim         pass      every run on the synthesized and the final netlist,
                           from three random starts and from all ones
+
+routing         fail      1,131 met3 pieces under the minimum area, which the
+                          router's own check passed
+macros          pass
+power           pass      74.4 mW on the workload, 30.4 mW of it in the SRAMs
+                          by their Liberty (an estimate)
+ir              pass      0.21 % (3.8 mV), without the 5 mW budget per SRAM
+drc             fail      the same 1,131 shapes (m3.6, met3 area 0.24 um2)
 =============== ========= ===================================================
 
-The routing, macros, power and IR checks of the layout group and the drc and
-lvs decks had not finished when this record was written and are not reported
-here.
+LVS had not finished when this record was written and is not reported here.
+The IR analysis took the SRAMs' power from their Liberty alone; the
+configuration now adds the specification's 5 mW for each macro.
 
 Project scripts on the same layout, with the sign-off SPEF of each corner:
 

@@ -104,6 +104,6 @@ macros have a typical view only, so every timing figure is an estimate.
      - -21.32
      - +0.029
      - 0
-     - 0
+     - 1,131 (router 0)
      - 49.4 % of 5.33 mm2
      - ``r007_first_route.rst``

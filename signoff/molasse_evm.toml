@@ -46,6 +46,13 @@ output_pct = [0.0, 40.0]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "The SRAM views limit these pins to 0.04 ns, which no kit cell reaches at the slow corner: a sky130_fd_sc_hd__buf_16 placed at the pin gives about 0.046 ns into one pin. Each pin has such a driver in its wrapper and is held to the SDC's limit."
 
+# The specification budgets 5 mW for each SRAM macro in the IR analysis. The
+# command adds this to whatever the macro's Liberty states, so the drop is
+# taken with somewhat more than the budget.
+[power]
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
