@@ -80,7 +80,6 @@ grid            pass
 antenna         pass
 gatesim         pass      every run on the synthesized and the final netlist,
                           from three random starts and from all ones
-
 routing         fail      1,131 met3 pieces under the minimum area, which the
                           router's own check passed
 macros          pass
@@ -88,9 +87,9 @@ power           pass      74.4 mW on the workload, 30.4 mW of it in the SRAMs
                           by their Liberty (an estimate)
 ir              pass      0.21 % (3.8 mV), without the 5 mW budget per SRAM
 drc             fail      the same 1,131 shapes (m3.6, met3 area 0.24 um2)
+lvs             pass      11 of 11 items
 =============== ========= ===================================================
 
-LVS had not finished when this record was written and is not reported here.
 The IR analysis took the SRAMs' power from their Liberty alone; the
 configuration now adds the specification's 5 mW for each macro.
 

@@ -107,3 +107,14 @@ macros have a typical view only, so every timing figure is an estimate.
      - 1,131 (router 0)
      - 49.4 % of 5.33 mm2
      - ``r007_first_route.rst``
+   * - r008 route
+     - bf6404d
+     - detailed route, fill, GDS, sign-off timing
+     - 44,869
+     - -2.402
+     - -10.45
+     - +0.085
+     - 0
+     - router 0, deck not run
+     - 40 % placement density
+     - ``r008_spread_placement.rst``

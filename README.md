@@ -41,19 +41,19 @@ commit.
 | Starting utilization | 46 % | 49.4 % after taps, tree and repair | 3058f37, r007 | met |
 | Global-route overflow | 0 | 0 | 3058f37, r007 | met |
 | Router violations, antennas | 0 | 0, 0 | 3058f37, r007 | met |
-| Setup in both modes at ss and ff (E1) | 0 | -2.824 ns, func ss, from `axis_tready` | 3058f37, r007 | open |
+| Setup in both modes at ss and ff (E1) | 0 | -2.402 ns, func ss, from `axis_tready` | bf6404d, r008 | open |
 | Hold in both modes at ss and ff (E1) | 0 | +0.029 ns | 3058f37, r007 | met |
 | core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.33-4.54 ns, 2.20 ns | 3058f37, r007 | open |
 | Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 1.87 ns, at most 0.45 ns | 3058f37, r007 | met |
 | pclk insertion at ss | 4.0 ns | 1.20 ns | 3058f37, r007 | met |
-| Clock-pin slew at tt | 150 ps | 1,017 ps | 3058f37, r007 | open |
+| Clock-pin slew at tt | 150 ps | 236 ps, 2,950 pins over | bf6404d, r008 | open |
 | Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 0.749 ns, 1.508 ns | 3058f37, r007 | met |
 | Scan flush through 16 chains | every flop in order | 11,368 flops pass | 3058f37, r007 | met |
 | Four-state run, control outputs known after reset | none unknown | none unknown | a78d0ed | met |
 | Slew, capacitance, port buffers | none over | 642, 104, 196 | 3058f37, r007 | open |
 | IR drop | 3 % | 0.21 %, SRAMs at their Liberty power only (estimate) | 3058f37, r007 | open |
 | DRC, routing rules | 0 | 1,131 met3 minimum-area markers | 3058f37, r007 | open |
-| LVS | 0 | not finished | | open |
+| LVS | 0 | 11 of 11 items pass | 3058f37, r007 | met |
 
 Run r007 used the flow of commit 3058f37 with the router options of commit
 f73a5c9, and the RTL before the `axis_tlast` reset; `runs/r007_first_route.rst`
