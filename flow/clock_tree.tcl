@@ -237,7 +237,7 @@ proc build_clock_tree {clock depth} {
         }
       }
       set index 0
-      foreach group [bisect $gated $::clock_gate_fanout $::clock_leaf_extent] {
+      foreach group [bisect $gated $::clock_gate_fanout $::clock_gate_extent] {
         set gate [clock_gate_copy $inst $index $group]
         lappend leaf_items [list [$gate findITerm CLK] {*}[centroid $group]]
         incr index

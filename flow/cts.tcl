@@ -7,9 +7,12 @@ load_stage $::env(PREVIOUS_ODB)
 set report_dir $::env(REPORT_DIR)
 set block [ord::get_db_block]
 
-# Tree cells and group sizes. A leaf buffer drives up to 16 registers and a
-# clock gate up to 12, through copies of the gate where it has more, all
-# within 200 um (width plus height). Up to
+# Tree cells and group sizes. A leaf buffer drives up to 16 registers
+# within 200 um (width plus height), and a clock gate up to 6 within 120 um,
+# through copies of the gate where it has more. The gate's output is about
+# half as strong as the leaf buffer's, and with 8 to 12 registers over
+# 200 um its clock pins reached 240 ps of slew at the typical corner
+# against a limit of 150 ps. Up to
 # 10 leaf buffers and gates share the wire of one tap group. A trunk buffer
 # drives up to 1.4 mm of wire, which costs the least delay per mm at the
 # slow corner, because the buffer's own delay of about 0.28 ns dominates.
@@ -17,16 +20,18 @@ set block [ord::get_db_block]
 # two to every path, which switch in about half a buffer's delay. Each SRAM
 # clock pin has two small buffers of its own, which bring it to the
 # registers' arrival, since one strong leaf on a lone pin is 0.8 ns early.
-# Leaves with few registers take a smaller buffer for the same reason.
+# Leaves with few registers take a smaller buffer for the same reason, but
+# none smaller than clkbuf_4, which keeps the typical slew limit.
 set clock_leaf_cell  sky130_fd_sc_hd__clkbuf_8
-set clock_small_leaves {3 sky130_fd_sc_hd__clkbuf_2 8 sky130_fd_sc_hd__clkbuf_4}
+set clock_small_leaves {8 sky130_fd_sc_hd__clkbuf_4}
 set clock_trunk_cell sky130_fd_sc_hd__clkbuf_16
 set clock_inverter_cell sky130_fd_sc_hd__clkinv_16
 set clock_gate_cell  sky130_fd_sc_hd__sdlclkp_4
 set clock_macro_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_2}
 set clock_leaf_size  16
 set clock_leaf_extent 200.0
-set clock_gate_fanout 12
+set clock_gate_fanout 6
+set clock_gate_extent 120.0
 set clock_tap_fanout 10
 set clock_repeater_spacing 1400.0
 

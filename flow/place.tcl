@@ -63,6 +63,26 @@ foreach inst $drivers {
 # Stitch the scan chains by location
 stitch_scan_chains
 
+# Put a buffer at every signal port, so that the logic behind a port sees
+# one known load and drive. The clock ports get the root buffers of their
+# trees instead.
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
+# Buffer the inputs held by case analysis too, which buffer_ports leaves out
+set clock_ports {core_clk lck0 lck1 lck2 lck3 pclk}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq $port_buffer_cell} continue
+  set name [regsub -all {\W} [$bterm getName] _]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+    -buffer_name ${name}_port_buffer -net_name ${name}_port_buffered
+  puts "place: buffered [$bterm getName] by insert_buffer"
+}
+
 # Repair slew, capacitance and fanout. The pin drivers are marked dont_touch
 # only afterwards, because the resizer refuses to buffer a net whose load is
 # dont_touch (RSZ-3006), and their inputs come from far away.
