@@ -36,15 +36,20 @@ for {set round 1} {$round <= 2} {incr round} {
     -output_drc $report_dir/route_drc.rpt -or_seed $route_seed -verbose 1
 }
 
-# Report
+# Check
 utl::teeStringBegin
 check_antennas -report_file $report_dir/antenna_final.rpt
 utl::teeStringEnd
 check_supplies
+
+# Save the routing before extraction. The extractor reorders the wire of
+# every net and drops the router's patches, which fill out the met3 landing
+# of each via2 to via3 stack to the minimum area.
+save_stage $::env(STAGE_ODB)
+
+# Report timing on the extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-save_stage $::env(STAGE_ODB)
