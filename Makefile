@@ -119,9 +119,16 @@ ci-flow: $(BUILD)/4_place.odb
 	$(MAKE) check-floorplan
 	signoff run signoff/molasse_evm.toml --early $(BUILD)/4_place.odb --out build/signoff/ci_flow
 
-# Timing ECO on the routed database, with its own extraction of each corner
+# Timing ECO on the routed database. Each corner is extracted in a session
+# of its own before and after, because extraction drops the router's patches
+# from the database that it reads.
 $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco.hash | $(BUILD)/logs $(BUILD)/reports
-	PREVIOUS_ODB=$(BUILD)/7_route.odb STAGE_ODB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
+	EXTRACT_ODB=$(BUILD)/7_route.odb SPEF_PREFIX=$(BUILD)/reports/route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
+	PREVIOUS_ODB=$(BUILD)/7_route.odb STAGE_ODB=$@ SPEF_PREFIX=$(BUILD)/reports/route REPORT_DIR=$(BUILD)/reports \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/8_eco.log
+	EXTRACT_ODB=$@ SPEF_PREFIX=$(BUILD)/reports/eco $(OPENROAD) flow/extract.tcl 2>&1 | tee -a $(BUILD)/logs/8_eco.log
+	REPORT_ODB=$@ SPEF_PREFIX=$(BUILD)/reports/eco REPORT_FILE=$(BUILD)/reports/eco_setup.rpt \
+	  $(OPENROAD) flow/timing_report.tcl 2>&1 | tee -a $(BUILD)/logs/8_eco.log
 	STAGE_ODB=$@ $(OPENROAD) flow/check_stage.tcl 2>&1 | tee -a $(BUILD)/logs/8_eco.log
 
 # Finishing, stream and hand-off views
@@ -139,7 +146,7 @@ finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(VIEW_FILES)
 
-$(eval $(call stamp,eco,$(BUILD)/7_route.odb flow/eco.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
+$(eval $(call stamp,eco,$(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl flow/timing_report.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
 $(eval $(call stamp,finish,$(BUILD)/8_eco.odb flow/finish.tcl $(COMMON)))
 $(eval $(call stamp,gds,$(BUILD)/final.def flow/gds.py $(PLATFORM)/sky130hd.lyt $(STREAM_LEF) $(STREAM_GDS)))
 $(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/corner_view.tcl $(COMMON) $(SDC) constraints/shift.sdc $(KIT)))

@@ -11,35 +11,32 @@ set report_dir $::env(REPORT_DIR)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Extract each corner with the kit's rules, maximum RC at the slow corner
-# and minimum at the fast one, as the sign-off does
-proc extract_corners {} {
-  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-  foreach {corner rc} {slow max fast min} {
-    define_process_corner -ext_model_index 0 $rc
-    extract_parasitics -ext_model_file $rules.$rc.calibre
-    write_spef $::env(REPORT_DIR)/eco_$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(REPORT_DIR)/eco_$corner.spef
-  }
-}
-
+# Read the parasitics that a separate session extracted from this database.
 # Estimate from placement first, so that the resizer prices the nets that it
 # changes by their Steiner trees. The global routes kept in the database
 # miss the antenna diodes of the route stage, and building a net from them
 # stops the resizer (RSZ-0074). Every other net keeps its extracted values.
 estimate_parasitics -placement
-extract_corners
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance
 
+# Keep the resizer off the short nets from the SRAM pin drivers to their
+# pins, which are routed as they must stay
+foreach inst [$block getInsts] {
+  if {[string match *.u_pin* [$inst getName]] && [$inst isDoNotTouch]} {
+    [[$inst findITerm X] getNet] setDoNotTouch 1
+  }
+}
+
 # Note each cell's master and each net's pins, to find the changed cells
 # and nets afterwards
 proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
+  return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]]
 }
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -81,8 +78,10 @@ foreach inst $unchanged {
 }
 check_placement
 
-# Drop the wires of every net on a new or resized cell, and of every net
-# that gained or lost a pin, so that the router connects their pins afresh
+# Drop the wires of every net on a new or resized cell, and of every new
+# net or net that gained or lost a pin, so that the router connects their
+# pins afresh. A buffer inserted into a routed net splits its wire with a
+# diagonal jog, which stops the router (DRT-1010).
 set touched [dict create]
 foreach inst [$block getInsts] {
   if {![changed $inst]} continue
@@ -95,20 +94,72 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || ![dict exists $pins $name]} continue
-  if {[dict get $pins $name] ne [net_pins $net]} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
     dict set touched $name $net
+  }
+}
+
+# Drop too the wires that the router cannot read back: a jog of two points
+# on one layer ending in an extended point reads as a diagonal segment
+# (DRT-1010). The router wrote them itself at off-grid SRAM pins.
+proc diagonal_on_read {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend points [$decoder getPoint]
+      if {[llength $points] >= 3 && $op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [lindex $points end-2] x1 y1
+        lassign [lindex $points end] x2 y2
+        if {$x1 != $x2 && $y1 != $y2} {
+          return 1
+        }
+      }
+    } elseif {$op != $odb::dbWireDecoder_ITERM && $op != $odb::dbWireDecoder_BTERM && $op != $odb::dbWireDecoder_RULE} {
+      set points {}
+    }
+  }
+  return 0
+}
+set jogs 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+  if {[diagonal_on_read [$net getWire]]} {
+    dict set touched [$net getName] $net
+    incr jogs
   }
 }
 dict for {name net} $touched {
   odb::dbWire_destroy [$net getWire]
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [dict size $touched] nets to route again, $jogs of them for their jogs"
 
-# Route what changed
+# Route what changed. Should the router still stop on a wire that it cannot
+# read, drop the wires of the nets that it names and route again.
 global_route -end_incremental
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt -or_seed 7 -verbose 1
+proc route_eco {report_dir} {
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed 7 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} return
+    set nets [lsort -unique [lmap {match name} [regexp -all -inline {on net (\S+)} $text] { set name }]]
+    if {![regexp {DRT-(1010|1231)} $message] || ![llength $nets]} {
+      error "eco: detailed_route failed: $message"
+    }
+    foreach name $nets {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: attempt $attempt stopped on [llength $nets] nets ($message), routing them again"
+  }
+  error "eco: detailed_route did not finish in five attempts"
+}
+route_eco $report_dir
 global_connect
 check_supplies
 
@@ -126,16 +177,10 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
   detailed_placement
   global_connect
-  detailed_route \
-    -output_drc $report_dir/eco_drc.rpt -or_seed 7 -verbose 1
+  route_eco $report_dir
 }
 
-# Report with the new wires
-extract_corners
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance
-report_setup_by_unit $report_dir/eco_setup.rpt 20
-
+# Save before any extraction in this session, which would drop the
+# router's patches
 save_stage $::env(STAGE_ODB)
+report_check_types -max_slew -max_capacitance
