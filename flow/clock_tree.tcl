@@ -156,9 +156,10 @@ proc h_tree_points {centre step_x step_y depth} {
 }
 
 # Inputs at one H-tree node: a branch driver toward each child that has
-# loads, named by the node's path. Above the tap points, each group of tap
-# loads gets a branch driver of its own that ends at the group's centre, so
-# that no tap buffer adds a stage.
+# loads, named by the node's path, with one more in parallel for every few
+# loads, so that every branch of a level carries about the same load. Above
+# the tap points, each group of tap loads gets a branch driver of its own
+# that ends at the group's centre, so that no tap buffer adds a stage.
 proc h_tree_node {clock point step_x step_y depth path} {
   if {$depth == 0} {
     return [clock_tap $clock $point $path]
@@ -182,8 +183,17 @@ proc h_tree_node {clock point step_x step_y depth path} {
       } else {
         set loads [h_tree_node $clock $child_point [expr {$step_x / 2}] [expr {$step_y / 2}] \
           [expr {$depth - 1}] $path$child]
-        if {[llength $loads]} {
-          lappend inputs [clock_branch ${clock}_h$path$child $::clock_inverter_cell $point $child_point $loads]
+        if {![llength $loads]} {
+          incr child
+          continue
+        }
+        set items [lmap load $loads { list $load {*}[iterm_location $load] }]
+        set parallel [expr {int(ceil(double([llength $items]) / $::clock_level_fanout))}]
+        set index 0
+        foreach group [bisect $items [expr {int(ceil(double([llength $items]) / $parallel))}]] {
+          lappend inputs [clock_branch ${clock}_h$path${child}_s$index $::clock_level_cell $point $child_point \
+            [lmap item $group { lindex $item 0 }]]
+          incr index
         }
       }
       incr child
@@ -288,7 +298,7 @@ proc build_clock_tree {clock depth} {
     set centre [centroid $leaf_items]
   }
   set taps [h_tree_points $centre $step_x $step_y $depth]
-  if {$depth > 0 && $depth % 2 == 0} {
+  if {[string match *inv* $::clock_level_cell] && $depth > 0 && $depth % 2 == 0} {
     error "clock_tree: an H-tree of depth $depth would invert the clock"
   }
 

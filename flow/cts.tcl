@@ -12,12 +12,16 @@ set block [ord::get_db_block]
 # through copies of the gate where it has more. The gate's output is about
 # half as strong as the leaf buffer's, and with 8 to 12 registers over
 # 200 um its clock pins reached 240 ps of slew at the typical corner
-# against a limit of 150 ps. Up to
-# 10 leaf buffers and gates share the wire of one tap group. A trunk buffer
-# drives up to 1.4 mm of wire, which costs the least delay per mm at the
-# slow corner, because the buffer's own delay of about 0.28 ns dominates.
-# The H-tree levels between the centre and the tap groups use inverters,
-# two to every path, which switch in about half a buffer's delay. Each SRAM
+# against a limit of 150 ps. Up to 10 leaf buffers and gates share the
+# wire of one tap group. A trunk buffer drives up to 1.4 mm of wire, which
+# costs the least delay per mm at the slow corner, because the buffer's own
+# delay of about 0.28 ns dominates.
+# The H-tree levels between the centre and the tap groups use clkbuf_16,
+# each driving at most 8 inputs, through parallel buffers where a branch
+# has more. With one driver per branch, a node with 64 tap buffers on its
+# net arrived 0.6 ns after a node with one. Inverters would switch faster,
+# but a clkinv_16 loads its parent net with 38 fF against 7.5 fF for a
+# clkbuf_16, which counts once drivers are put in parallel. Each SRAM
 # clock pin has two small buffers of its own, which bring it to the
 # registers' arrival, since one strong leaf on a lone pin is 0.8 ns early.
 # Leaves with few registers take a smaller buffer for the same reason, but
@@ -25,7 +29,7 @@ set block [ord::get_db_block]
 set clock_leaf_cell  sky130_fd_sc_hd__clkbuf_8
 set clock_small_leaves {8 sky130_fd_sc_hd__clkbuf_4}
 set clock_trunk_cell sky130_fd_sc_hd__clkbuf_16
-set clock_inverter_cell sky130_fd_sc_hd__clkinv_16
+set clock_level_cell sky130_fd_sc_hd__clkbuf_16
 set clock_gate_cell  sky130_fd_sc_hd__sdlclkp_4
 set clock_macro_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_2}
 set clock_leaf_size  16
@@ -33,6 +37,7 @@ set clock_leaf_extent 200.0
 set clock_gate_fanout 6
 set clock_gate_extent 120.0
 set clock_tap_fanout 10
+set clock_level_fanout 8
 set clock_repeater_spacing 1400.0
 
 # Build the core tree as a three-level H-tree over the whole core, whose 64
