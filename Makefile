@@ -18,7 +18,7 @@ SDC      := constraints/func.sdc constraints/crossings.sdc
 SRAMS    := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT      := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef $(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: all kit synth floorplan pdn place cts groute route eco finish gds views check-floorplan early clock-report gray-bus scan-sim four-state picture signoff ci-flow clean FORCE
+.PHONY: all kit synth floorplan pdn place cts groute route eco finish gds views check-floorplan early clock-report gray-bus scan-sim scan-capture four-state picture signoff ci-flow clean FORCE
 
 all: views
 
@@ -191,6 +191,31 @@ scan-sim:
 	  $(foreach sram,$(SRAMS),$(SCAN_RUN)/$(sram).v) $(SCAN_RUN)/netlist.v $(SCAN_RUN)/scan_flush_tb.sv \
 	  > $(SCAN_RUN)/verilator.log 2>&1 || { tail -20 $(SCAN_RUN)/verilator.log; exit 1; }
 	$(SCAN_RUN)/obj/scan_flush | tee $(SCAN_RUN)/scan_flush.log
+
+# Scan capture simulation of each clock domain alone, at ss and ff, on a
+# routed database and its extracted parasitics. Pass
+# SCAN_CAPTURE_ARGS="--capture all-clocks --limit 1 --corners ff_n40C_1v95"
+# for the simultaneous capture, which must fail.
+SCAN_SPEF         ?= $(SIGNOFF_SPEF)
+SCAN_CAPTURE      := build/scan_capture/$(basename $(notdir $(SCAN_ODB)))
+CAPTURE_CORNERS   := ss_100C_1v60 ff_n40C_1v95
+CAPTURE_JOBS      ?= 3
+SCAN_CAPTURE_ARGS ?=
+
+scan-capture:
+	rm -rf $(SCAN_CAPTURE)
+	mkdir -p $(SCAN_CAPTURE)/chains $(SCAN_CAPTURE)/sta
+	cp $(SCAN_CHAINS)/scan_chain_*.txt $(SCAN_CAPTURE)/chains/
+	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$(SCAN_CAPTURE)/flat.v $(OPENROAD) scripts/scan_netlist.tcl
+	for corner in $(CAPTURE_CORNERS); do \
+	  SDF_ODB=$(SCAN_ODB) SDF_CORNER=$$corner SDF_SPEF=$(SCAN_SPEF)/$$corner.spef SDF_FILE=$(SCAN_CAPTURE)/sta/$$corner.sdf \
+	    $(OPENROAD) scripts/scan_capture_sdf.tcl || exit 1; \
+	done
+	python3 scripts/scan_capture_bench.py --chains $(SCAN_CAPTURE)/chains --netlist $(SCAN_CAPTURE)/flat.v \
+	  --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(KIT)) \
+	  --sdf $(foreach corner,$(CAPTURE_CORNERS),$(corner)=$(SCAN_CAPTURE)/sta/$(corner).sdf) --out $(SCAN_CAPTURE)
+	python3 scripts/scan_capture_run.py --run $(SCAN_CAPTURE) --jobs $(CAPTURE_JOBS) $(SCAN_CAPTURE_ARGS) \
+	  | tee $(SCAN_CAPTURE)/scan_capture.log
 
 # Four-state simulation of the RTL from unknown state through every reset.
 # The SRAM models are copied with their messages off and their array

@@ -37,13 +37,37 @@ if {![file exists $spef_file]} {
 read_spef $spef_file
 puts "views: wrote $spef_file"
 
-# Stop on a driver that the extraction missed
+# Stop on a driver with loads that the extraction missed. Unused SRAM
+# outputs, unread ports and the idle output of a tie cell drive nothing, so
+# they have no parasitics to annotate.
 utl::teeStringBegin
 report_parasitic_annotation -report_unannotated
 set text [utl::teeStringEnd]
-if {![regexp {Found 0 unannotated drivers} $text] || ![regexp {Found 0 partially unannotated drivers} $text]} {
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] || ![regexp {Found 0 partially unannotated drivers} $text]} {
   error "views: parasitics of $corner do not cover every driver"
 }
+set listed [regexp -all -inline -line {^ (\S+)$} $text]
+if {[llength $listed] != 2 * $unannotated} {
+  error "views: read [expr {[llength $listed] / 2}] of $unannotated unannotated drivers"
+}
+set loaded 0
+foreach {line name} $listed {
+  if {[llength [get_pins -quiet $name]]} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "views: unannotated driver $name is neither a pin nor a port"
+  }
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    puts "views: $name drives loads without parasitics"
+    incr loaded
+  }
+}
+if {$loaded} {
+  error "views: parasitics of $corner miss $loaded drivers with loads"
+}
+puts "views: $unannotated unannotated drivers, none with a load"
 
 # Read the functional constraints without set_driving_cell, because the
 # model would count the port driver into every arc
