@@ -99,7 +99,10 @@ spef_slow := ss_100C_1v60.spef
 spef_fast := ff_n40C_1v95.spef
 corner_spef = $(if $(SPEF_DIR),$(SPEF_DIR)/$(spef_$(1)))
 
-# Insertion delay and skew of every clock at both corners
+# Insertion delay and skew of every clock at both corners. Without SPEF_DIR
+# the wires are estimated from placement, or from a global route of their own
+# with CLOCK_GLOBAL_ROUTE=1.
+export CLOCK_GLOBAL_ROUTE
 clock-report: $(CHECK_ODB) | $(BUILD)/reports
 	status=0; \
 	$(foreach corner,slow fast,CLOCK_ODB=$(CHECK_ODB) CLOCK_CORNER=$(corner) CLOCK_SPEF=$(call corner_spef,$(corner)) \

@@ -54,6 +54,13 @@ if {$spef ne ""} {
     dict set unannotated $word 1
   }
   set parasitics "SPEF $spef"
+} elseif {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE)} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set parasitics "global-route estimates"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimates"
@@ -160,7 +167,7 @@ foreach line [split [string trimright [read $report]] \n] {
 }
 close $report
 if {$spef eq ""} {
-  puts "clock_report: the figures use placement estimates, not extracted parasitics"
+  puts "clock_report: the figures use $parasitics, not extracted parasitics"
 }
 
 # Check that the SPEF covers every net of the trees, climbing from the sinks
