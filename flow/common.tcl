@@ -203,11 +203,22 @@ proc repair_design_around_pin_drivers {} {
       lappend drivers $inst
     }
   }
-  repair_design
+  repair_design_with_test_mode
   foreach inst $drivers {
     if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__buf_16"} {
       error "flow: repair_design changed [$inst getName] to [[$inst getMaster] getName]"
     }
     $inst setDoNotTouch 1
   }
+}
+
+# Run repair_design with test_mode free, because case analysis holds it in
+# both modes and the resizer then leaves its net alone: run r009 had 2.07 ns
+# of slew at the reset bypass multiplexers. Only for this step, since a free
+# test_mode times every reset port into the asynchronous resets.
+proc repair_design_with_test_mode {} {
+  set test_mode [get_ports test_mode]
+  unset_case_analysis $test_mode
+  repair_design
+  set_case_analysis 0 $test_mode
 }

@@ -87,7 +87,7 @@ foreach bterm [$block getBTerms] {
 # only afterwards, because the resizer refuses to buffer a net whose load is
 # dont_touch (RSZ-3006), and their inputs come from far away.
 estimate_parasitics -placement
-repair_design
+repair_design_with_test_mode
 foreach inst $drivers {
   if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__buf_16"} {
     error "place: repair_design changed [$inst getName] to [[$inst getMaster] getName]"
