@@ -78,10 +78,10 @@ run that covers it. A covering entry names a run only once that run exists.
      - serious
      - One crossing file read by both modes, with the reason that no chain
        crosses a domain and D is never captured while ``scan_en`` is 1.
-     - Sign-off timing of run r007: hold in ``shift`` at ff met, as in every
-       mode and corner (worst +0.029 ns). Gray-bus script on the same layout:
-       worst spread 0.749 ns and delay 1.508 ns at ss, 0.288 ns and 0.535 ns
-       at ff.
+     - Sign-off timing of run r009: hold in ``shift`` at ff met, as in every
+       mode and corner (worst +0.082 ns; run r007 +0.029 ns). Gray-bus script
+       on the layout of run r007: worst spread 0.749 ns and delay 1.508 ns at
+       ss, 0.288 ns and 0.535 ns at ff.
    * - R7
      - The SRAM address, mask and select pins carry a 0.04 ns transition limit
        that a buf_16 misses by about 6 ps at ss, and the north row had no
@@ -90,10 +90,11 @@ run that covers it. A covering entry names a run only once that run exists.
      - A dedicated buf_16 at each such pin inside the SRAM wrapper, kept from
        the resizer; a 60 um channel west of every macro; a pin that still misses
        is listed under ``[[timing.macro_pin]]`` with its measured transition.
-     - ``signoff run --early`` on the placed design passes (run r006). The
-       electrical items at ss in run r007 list the SRAM pins under
-       ``[[timing.macro_pin]]`` and hold them to the SDC's limit; they fail on
-       other nets (slew on 642 pins, SRAM ``dout1`` loads), which is open.
+     - ``signoff run --early`` on the placed design passes (runs r006 and
+       r009). The electrical items at ss in run r009 hold the 170 listed SRAM
+       pins to the SDC's limit and pass on them; they still fail on other
+       nets (slew on 37 pins, capacitance on 16, among them SRAM ``dout1``
+       loads), which is open.
    * - R8
      - The size table summed to 44,000 cells and the filter length moves the
        count by only about 100 cells a tap, so 40,000 could not be reached.
@@ -137,8 +138,13 @@ run that covers it. A covering entry names a run only once that run exists.
      - serious
      - Capture pulses one domain's clock at a time while the others are held
        (integration notes).
-     - Not yet run: the capture simulation per domain is not written. The
-       scan flush simulation (run r007) covers shift only.
+     - Scan capture simulation (``make scan-capture``) on the layout of run
+       r008: each domain captured alone after a random load, at ss and ff
+       with delays from the sign-off parasitics, against a zero-delay run.
+       The held domains unload unchanged and every captured flop equals the
+       zero-delay result (18 of 18). Capturing all six clocks at once fails
+       at ff in six first synchronizer stages. The run's verdict failed on an
+       SDF header line at ff, since mended and not yet rerun.
    * - S4
      - At six samples of skew plus most of a sample of phase and uneven pointer
        delays, the earliest lane can hold 8 words before the latest lane's

@@ -55,6 +55,15 @@ a simultaneous capture would give results that vary with process and voltage.
 Pattern generation must therefore treat each domain as a separate capture
 clock.
 
+The scan capture simulation (``make scan-capture``) loads a random pattern
+through all 16 chains, pulses one clock port while the other five are held
+low, and unloads. It checks that the held domains unload exactly what was
+loaded and that the captured domain matches a zero-delay run of the same
+netlist at ss and ff. Timing checks are not applied, because Icarus does not
+support them. With all six clock ports pulsed together, six first
+synchronizer stages of the lane buffers capture differently at ff, which is
+the race described above.
+
 Views and constraints
 ---------------------
 

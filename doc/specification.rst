@@ -409,24 +409,30 @@ Level              ``core_clk``
 ================== ============================================================
 Root               ``clkbuf_16`` beside the pin, driving about 1.3 mm to the
                    core centre
-H-tree             two levels of ``clkinv_16``, from the centre to 4 and then
-                   16 nodes, at a quarter and an eighth of the core each way
+H-tree             two levels of ``clkbuf_16``, from the centre to 4 and then
+                   16 nodes, at a quarter and an eighth of the core each way,
+                   with parallel buffers so that none drives more than 8
+                   inputs
 Tap groups         ``clkbuf_16`` at each of the 16 nodes, one for each group of
                    up to 10 loads of the nearest of 64 tap points, wired to the
                    group's centre
 Leaves             ``clkbuf_8`` for up to 16 registers within 200 um
-                   (``clkbuf_4`` up to 8, ``clkbuf_2`` up to 3), or a copy of
-                   a clock gate, ``sdlclkp_4``, for up to 12 of its registers
+                   (``clkbuf_4`` up to 8), or a copy of a clock gate,
+                   ``sdlclkp_4``, for up to 6 of its registers within 120 um
 SRAM clock pins    two ``clkbuf_2`` of their own at each pin, which bring the
                    pin to the registers' arrival
 ================== ============================================================
 
-Every path from the pin to a register passes the root, two inverters, a tap
-group and a leaf or gate, so the polarity is kept and the stage count is the
-same everywhere. A gate with more registers than a leaf takes copies with the
-same enable, so that no gated branch is a stage deeper than a free one. The
-lane and ``pclk`` trees have no H-tree: the root drives tap groups at the
-centre of their sinks. Trunk wires get a repeater every 1.4 mm at most.
+Every path from the pin to a register passes the root, two H-tree buffers, a
+tap group and a leaf or gate, so the stage count is the same everywhere. A
+node whose branches carry few loads gets one buffer, and a node with many
+gets several in parallel, so that the nodes of one level switch together. A
+gate with more registers than a leaf takes copies with the same enable, so
+that no gated branch is a stage deeper than a free one. The gate copies and
+the smallest leaf are sized for the clock-pin slew limit of 150 ps at the
+typical corner. The lane and ``pclk`` trees have no H-tree: the root drives
+tap groups at the centre of their sinks. Trunk wires get a repeater every
+1.4 mm at most.
 
 Full scan uses 16 chains, each within one clock domain: 11 on ``core_clk``,
 one on each lane clock and one on ``pclk``. The flow stitches them by location

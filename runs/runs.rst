@@ -118,3 +118,27 @@ macros have a typical view only, so every timing figure is an estimate.
      - router 0, deck not run
      - 40 % placement density
      - ``r008_spread_placement.rst``
+   * - r009 signoff
+     - 7162075
+     - every stage to GDS with the ECO, views, sign-off by group and
+       ``make signoff``
+     - 45,023
+     - -0.488
+     - -2.28
+     - +0.082
+     - 0
+     - router 0, deck 0
+     - 51.1 % of 5.33 mm2
+     - ``r009_eco_and_full_signoff.rst``
+   * - r010 groute
+     - f9dd361
+     - cts and global route with the balanced H-tree; detailed route not
+       finished
+     - 45,023
+     - -0.28 (global route)
+     - -1.68
+     - +0.07
+     - 0
+     - n/a
+     - same placement as r009
+     - ``r010_balanced_h_tree.rst``

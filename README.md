@@ -7,16 +7,20 @@ observation-receiver lanes, each on its own recovered clock, are deskewed into
 a 76.8 MHz core, mixed to DC, decimated to 1.92 Msps, filtered to the 180 kHz
 PRB, transformed by a 128-point FFT, tracked, equalized and scored. Equalized
 points and EVM sums leave on a 32-bit AXI4-Stream, and configuration uses
-APB3. The block holds about 44,000 cells and eight SRAM macros.
+APB3. The block holds about 45,000 cells and eight SRAM macros.
 
-![Routed layout of run r007: macros blue, cells coloured by unit](doc/images/layout.png)
+![Routed layout of run r009: macros blue, cells coloured by unit](doc/images/layout.png)
 
-**Status: not signed off.** The first full pass (run r007) reached a routed,
-filled and streamed layout with no router violation and no antenna fault, and
-ran the sign-off command on it group by group. Setup at ss, the clock trees
-and the electrical checks miss, and no single full `make signoff` has
-completed yet. Every open item stands in `signoff/pending`. Timing figures
-rest on the SRAMs' typical-only view and are estimates.
+**Status: not signed off.** Run r009 took a clean clone through every stage,
+the ECO included, to a routed, filled and streamed layout with no router
+violation, no antenna fault and no met3 minimum-area shape, and ran the
+sign-off command on it. Setup at ss misses by 0.488 ns on one carry path, and
+the core clock tree and a few electrical items miss; every open item stands
+in `signoff/pending`. The full `make signoff` of that layout gave SIGNOFF
+FAIL: 26 checks passed, slack, clocks and electrical stayed open, and the
+record check failed because `runs/signoff.csv` did not exist yet; it was then
+recorded from the same layout. Timing figures rest on the SRAMs'
+typical-only view and are estimates.
 
 **RTL freeze.** The RTL is frozen at commit ddd182e. Synthesis gives 44,990
 cells and 535,703 um2 of cells after the scan swap, beside 1,994,830 um2 of
@@ -30,34 +34,38 @@ commit.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 9 of 9 runs pass, RTL and both netlists | 5a7cbed, r007 | met |
-| Branch-symbol period | 1,372 cycles | 1,371 | 5a7cbed, r007 | met |
-| Deskew latency | 8 cycles | 7 measured, 8 worst case by analysis | 5a7cbed, r007 | met |
+| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 9 of 9 runs pass, RTL and both netlists | 7162075, r009 | met |
+| Branch-symbol period | 1,372 cycles | 1,371 | 7162075, r009 | met |
+| Deskew latency | 8 cycles | 7 measured, 8 worst case by analysis | 7162075, r009 | met |
 | Coverage | 90 % lines and branches | 99.3 % lines, 98.1 % branches | a78d0ed | met |
-| Mutants caught, all modules | 26 of 30 | bar met (two survivors set aside and redrawn) | a5bcd05 | met |
-| Mutants caught, control logic | 14 of 20 | 18 | a5bcd05 | met |
-| Cells | about 40,000, ceiling 80,000 | 44,990 | ddd182e | met |
-| Outline | 1.6:1 | 2,920.54 x 1,825.12 um core | 3058f37, r007 | met |
-| Starting utilization | 46 % | 49.4 % after taps, tree and repair | 3058f37, r007 | met |
-| Global-route overflow | 0 | 0 | 3058f37, r007 | met |
-| Router violations, antennas | 0 | 0, 0 | 3058f37, r007 | met |
-| Setup in both modes at ss and ff (E1) | 0 | -2.402 ns, func ss, from `axis_tready` | bf6404d, r008 | open |
-| Hold in both modes at ss and ff (E1) | 0 | +0.029 ns | 3058f37, r007 | met |
-| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.33-4.54 ns, 2.20 ns | 3058f37, r007 | open |
-| Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 1.87 ns, at most 0.45 ns | 3058f37, r007 | met |
-| pclk insertion at ss | 4.0 ns | 1.20 ns | 3058f37, r007 | met |
-| Clock-pin slew at tt | 150 ps | 236 ps, 2,950 pins over | bf6404d, r008 | open |
-| Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 0.749 ns, 1.508 ns | 3058f37, r007 | met |
-| Scan flush through 16 chains | every flop in order | 11,368 flops pass | 3058f37, r007 | met |
-| Four-state run, control outputs known after reset | none unknown | none unknown | a78d0ed | met |
-| Slew, capacitance, port buffers | none over | 642, 104, 196 | 3058f37, r007 | open |
-| IR drop | 3 % | 0.21 %, SRAMs at their Liberty power only (estimate) | 3058f37, r007 | open |
-| DRC, routing rules | 0 | 1,131 met3 minimum-area markers | 3058f37, r007 | open |
-| LVS | 0 | 11 of 11 items pass | 3058f37, r007 | met |
+| Mutants caught, all modules | 26 of 30 | 28 (93.3 %) | 7162075, r009 | met |
+| Mutants caught, control logic | 14 of 20 | 18 (90 %) | 7162075, r009 | met |
+| Cells | about 40,000, ceiling 80,000 | 45,023 | 7162075, r009 | met |
+| Outline | 1.6:1 | 2,920.54 x 1,825.12 um core | 7162075, r009 | met |
+| Starting utilization | 46 % | 48.4 % after placement repair, 51.1 % at the end | 7162075, r009 | met |
+| Global-route overflow | 0 | 0 | 7162075, r009 | met |
+| Router violations, antennas | 0 | 0, 0 | 7162075, r009 | met |
+| Setup in both modes at ss and ff (E1) | 0 | -0.488 ns, func ss, one carry path in the tracker | 7162075, r009 | open |
+| Hold in both modes at ss and ff (E1) | 0 | +0.082 ns | 7162075, r009 | met |
+| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.554-3.824 ns, 1.270 ns (ff 0.996-1.471 ns, 0.475 ns) | 7162075, r009 | open |
+| core_clk tree of commit f9dd361 at ss, not yet routed | 3.5 ns, 0.6 ns | 2.704-3.297 ns, 0.593 ns with global-route estimates (r009's tree: 1.060 ns) | f9dd361, r010 | open |
+| Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 2.01 ns, at most 0.39 ns | 7162075, r009 | met |
+| pclk insertion at ss | 4.0 ns | 1.19 ns | 7162075, r009 | met |
+| Port-register skew, core_clk at ss | 0.5 ns | 0.642 ns on 6 of 60 registers | 7162075, r009 | open |
+| Clock-pin slew at tt | 150 ps | 167.6 ps on 11 of 11,368 pins | 7162075, r009 | open |
+| Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 0.628 ns, 1.348 ns at ss; 0.245 ns, 0.481 ns at ff | 7162075, r009 | met |
+| Scan flush through 16 chains | every flop in order | 16 chains, 11,368 flops pass | 7162075, r009 | met |
+| Scan capture, one domain at a time | held domains unchanged, captures equal a zero-delay run | 18 of 18 checks; verdict failed on an SDF header line, mended, not rerun | bf6404d, r008 | open |
+| Four-state run, control outputs known after reset | none unknown | 1,588 checks, none unknown | 7162075, r009 | met |
+| Slew, capacitance, port buffers | none over | 37, 16, 0 | 7162075, r009 | open |
+| IR drop | 3 % | 0.267 % with 5 mW for each SRAM (estimate) | 7162075, r009 | met |
+| DRC, routing rules | 0 | 0 (run r007: 1,131 met3 minimum-area markers) | 7162075, r009 | met |
+| LVS | 0 | 11 of 11 items pass | 7162075, r009 | met |
 
-Run r007 used the flow of commit 3058f37 with the router options of commit
-f73a5c9, and the RTL before the `axis_tlast` reset; `runs/r007_first_route.rst`
-says what ran and what did not.
+Run r009 ran synthesis to placement at commit 717cc71, the route stage at
+commit 128a063 and the later stages at commit 7162075, which share their
+inputs; the views check and pending list came from commits b8ee528 and
+08e3f33. `runs/r009_eco_and_full_signoff.rst` says what ran and what did not.
 
 ## Running
 
@@ -76,8 +84,11 @@ two cores.
 `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish`,
 `gds`, `views`) and then runs the sign-off command and the project's own
 checks on the final layout: `gray-bus` and `clock-report` with the sign-off
-parasitics, `check-floorplan`, `scan-sim` and `four-state`. It takes several
-hours. `make picture` draws the layout picture from the final database.
+parasitics, `check-floorplan`, `scan-sim` and `four-state`. It takes about
+four hours on eight cores. `make scan-capture` runs the scan capture
+simulation of each clock domain on the final layout, which takes about
+1.5 hours and is not part of `make signoff`. `make picture` draws the layout
+picture from the final database.
 
 ## Tools
 
