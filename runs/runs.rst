@@ -5,6 +5,10 @@ Every run that decided something, newest last. Slack figures are at ss
 (1.60 V, 100 C) with the specification's uncertainty and 5% derates. The SRAM
 macros have a typical view only, so every timing figure is an estimate.
 
+``signoff.csv`` is written by the sign-off command (``signoff run
+signoff/molasse_evm.toml --record``) and holds the figures of run r009's
+layout, against which the record check holds every later full run.
+
 .. list-table::
    :header-rows: 1
 
