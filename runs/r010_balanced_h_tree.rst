@@ -4,8 +4,10 @@ r010: the balanced H-tree through global route
 This run takes commit f9dd361, which gives every H-tree branch of
 ``core_clk`` parallel ``clkbuf_16`` drivers with at most 8 inputs each, from
 the placement of commit ac92962 (the same placement as run r009) through the
-cts and global route stages, on four threads. Its detailed route was still
-running when the session's results were written, so it has no routed figure.
+cts and global route stages, on four threads. Its detailed route reached 0
+violations after 14 iterations, and the route stage was stopped during the
+route after the first antenna repair (103 nets), with 139 violations
+left, so no routed database was saved and there is no routed figure.
 The SRAMs have a typical view only, so every timing figure is an estimate.
 
 Cause

@@ -136,8 +136,8 @@ layout, against which the record check holds every later full run.
      - ``r009_eco_and_full_signoff.rst``
    * - r010 groute
      - f9dd361
-     - cts and global route with the balanced H-tree; detailed route not
-       finished
+     - cts, global route and a first detailed route to 0 violations with
+       the balanced H-tree; stopped in the antenna round, no database
      - 45,023
      - -0.28 (global route)
      - -1.68
