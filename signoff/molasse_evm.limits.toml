@@ -83,3 +83,18 @@ max = 1372
 [[goal]]
 figure = "bench_deskew_cycles"
 max = 8
+
+# outline at RTL freeze: 535,703 um2 of cells after the scan swap and
+# 1,994,830 um2 of macros at 46% utilization give a core of about
+# 2,967 x 1,854 um, and a die of about 2,987 x 1,875 um with 10 um margins
+[[goal]]
+figure = "die_area_um2"
+min = 5545000
+max = 5657000
+
+# rectangular outline, 1.6:1
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62
