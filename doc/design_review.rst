@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it and worked concrete cases through it. A
-second reading of the plan added cases S1 to S4. Each row gives the failing
+second reading of the plan added cases S1 to S4, and a reading of the RTL
+against the reference model added S5. Each row gives the failing
 case, its severity, the fix that the specification now carries and the test or
 run that covers it. A covering entry names a run only once that run exists.
 
@@ -156,3 +157,22 @@ run that covers it. A covering entry names a run only once that run exists.
      - Sweep run with 6.99 samples of spread between the earliest and latest
        lanes (run r005). Random pointer delays at the synchronizers cannot be
        made in RTL simulation and remain open.
+   * - S5
+     - A timing step to t - 1 that reaches the FFT engine in the last two
+       samples of the gap ahead of a slot's first window (a step to t + 1 in
+       the last) is applied a slot late, and one that arrives in the gap
+       ahead of slot n + 1 a slot early, while the reference model applies
+       every step decided in slot n at slot n + 2.
+     - minor
+     - None in the logic. The step trails the window of symbol 6 or 13 by 35
+       to 114 samples, at least 24 samples after the gap ahead of slot n + 1
+       and 838 before the last two samples ahead of slot n + 2, as the
+       specification derives under FFT and symbol timing. The assertion
+       ``step_outside_slot_gap`` in ``fft_symbol_timing`` fails on a step
+       taken in any slot gap.
+     - Sweep runs on the timing and tracking cases (run r012): six steps, 25
+       to 77 samples after the gap, none in a gap. A step delayed by 37,360
+       cycles (``tests/faults/late_timing_step.patch``, planted by the
+       sign-off command's fault check) fails the assertion at the
+       second-to-last gap sample ahead of slot 2, and the bit-exact comparison
+       after it.

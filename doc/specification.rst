@@ -163,6 +163,51 @@ reference model gives the table).
 Subcarrier ``sc = 0 .. 11`` is bin ``(sc - 6) mod 128``, and the engine hands
 them to the tracker in that order, branch 0 to 3 for each symbol.
 
+The engine applies a timing step from the tracker (item 10 under Tracker and
+equalizer) in the gap ahead of a slot's first window. A step to ``t + 1``
+makes that gap one sample longer and a step to ``t - 1`` one sample shorter.
+A step is used from the sample after the one that it arrives with, and a
+step to ``t - 1`` needs two gap samples left, because the sample being taken
+must stay in the gap. The engine does not know in which slot a step was
+decided, so a step decided after symbol 6 or 13 of slot ``n`` must reach it
+after the first window of slot ``n + 1`` has begun and before the gap ahead
+of slot ``n + 2``. A step that arrives in the gap ahead of slot ``n + 1`` is
+applied a slot early. One that arrives with the last gap sample, or for
+``t - 1`` with one of the last two, is applied a slot late. The assertion
+``step_outside_slot_gap`` in ``fft_symbol_timing`` fails on a step taken in
+any slot gap.
+
+The tracker meets this rule with a fixed latency. The table counts samples of
+the branch from the last sample ``e`` of the window of symbol 6 or 13, at 40
+core cycles a sample, for branch ``b``.
+
+=============================================== ================ =====================
+Event                                           Samples after e  Core cycles after e
+=============================================== ================ =====================
+Last sample of the gap ahead of slot n + 1      10               400
+Step of branch b reaches the engine             35 to 114        1,380 + 1,056 b
+Last two samples of the gap ahead of slot n + 2 969 and 970      38,760 and 38,800
+=============================================== ================ =====================
+
+The step trails ``e`` by the buffer write, the transforms of branches 0 to
+``b`` (1,056 cycles each, four passes of 264) and the readout and tracking of
+branch ``b`` (about 320 cycles). The engine starts when the latest branch has
+written its window. The offsets of two branches differ by at most 16 samples,
+so counted from a branch's own ``e`` its step can come up to 16 samples later
+than the table gives. A step applied ahead of slot ``n + 1`` moves the end of
+that gap, and every later window, by one sample. A step therefore arrives at
+least 24 samples (960 cycles) after the gap ahead of slot ``n + 1`` and at
+least 838 samples (33,520 cycles) before the last two samples ahead of slot
+``n + 2``. Neither margin shrinks in operation, because the tracker never
+waits for the output stream, which drops packets instead, and a leakage
+memory access delays it by a few cycles at most once a branch-symbol.
+
+The check also covers the gap after a start. A step left over from before a
+loss of alignment is taken only if a start reaches the engine first. The
+tracker finishes only the branch-symbol in progress, so that step comes
+within about 320 cycles of the loss, while a new alignment waits for a frame
+start, which comes once a radio frame.
+
 Tracker and equalizer
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -173,4 +173,11 @@ module fft_symbol_timing (
   assign in_window = active && window;
   assign position  = count;
 
+  // Check that no step is taken in a slot gap. There a step can be applied a
+  // slot early, or miss the last two gap samples and be applied a slot late.
+  step_outside_slot_gap : assert property (@(posedge clk) disable iff (!rst_n)
+    !(step_valid && active && !flush && !(sample && start) &&
+      (slot_gap || (!next_window && (next_symbol == 4'd0 || next_symbol == 4'd7)))))
+    else $error("timing step taken in a slot gap (symbol %0d, window %0d, count %0d)", symbol, window, count);
+
 endmodule

@@ -105,3 +105,8 @@ scheme = "other"
 from = ["rst_core_n", "rst_lane0_n", "rst_lane1_n", "rst_lane2_n", "rst_lane3_n", "rst_apb_n"]
 modes = ["shift"]
 reason = "With test_mode set the tester drives each reset past its reset_sync, in step with the test clock"
+
+# Faults of this project
+[[fault]]
+patch = "tests/faults/late_timing_step.patch"
+fails = "bench"
