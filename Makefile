@@ -84,8 +84,9 @@ $(BUILD)/7_route.odb: $(BUILD)/stamps/route.hash | $(BUILD)/logs $(BUILD)/report
 
 # Checks on the placed database
 FLOORPLAN_ODB ?= $(BUILD)/4_place.odb
-check-floorplan: $(FLOORPLAN_ODB)
-	FLOORPLAN_ODB=$(FLOORPLAN_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+STARTING_ODB  ?= $(BUILD)/2_floorplan.odb
+check-floorplan: $(FLOORPLAN_ODB) $(STARTING_ODB)
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) STARTING_ODB=$(STARTING_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
 early: $(BUILD)/4_place.odb
 	signoff run signoff/molasse_evm.toml --early $(BUILD)/4_place.odb

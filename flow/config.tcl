@@ -55,7 +55,7 @@ set middle_row {
 }
 set north_channel  380.0
 
-# Macros in the north row, flush with the north edge
+# Macros in the north row, on the macro grid just under the north edge
 set north_row {
   u_leak_coef  60
   g_re_acc[0].u_re_acc 60

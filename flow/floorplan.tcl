@@ -36,40 +36,22 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
-
-# Rows start on the row grid from the die origin. Add or remove the fewest
-# rows that bring the north edge, where the north macro row sits flush,
-# within 0.25 um of the macro offset above a multiple of the macro grid.
-# The width then follows the height, to keep the aspect ratio.
-set rows [expr {round($core_height / $row_height)}]
-set first_row [expr {int(ceil($core_margin / $row_height))}]
-set found 0
-for {set step 0} {$step <= 50} {incr step} {
-  set extra [expr {$step % 2 ? ($step + 1) / 2 : -$step / 2}]
-  set top [expr {($first_row + $rows + $extra) * $row_height}]
-  set miss [expr {fmod($top - $macro_top_offset, $macro_top_grid)}]
-  if {$miss < 0.25 || $miss > $macro_top_grid - 0.25} {
-    set found 1
-    break
-  }
-}
-if {!$found} {
-  error "floorplan: no core height puts the north edge on the macro grid"
-}
-set rows [expr {$rows + $extra}]
+set rows [expr {round($core_width / $aspect_ratio / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+set first_row [expr {int(ceil($core_margin / $row_height))}]
 set core_bottom [expr {$first_row * $row_height}]
 set core_top [expr {$core_bottom + $core_height}]
 set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_right [expr {$core_left + $core_width}]
 set die_width [expr {$core_right + $core_margin}]
 set die_height [expr {$core_top + $core_margin}]
-puts [format "floorplan: %+d rows, core %.2f x %.2f um, north edge %.2f um off the macro grid" \
-  $extra $core_width $core_height [expr {$miss > 1 ? $miss - $macro_top_grid : $miss}]]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.2f%% utilization" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# The north macro row sits on the highest macro grid line under the north
+# edge, and the strip above it stays empty
+set north_line [expr {floor(($core_top - $macro_top_offset) / $macro_top_grid + 1e-9) * $macro_top_grid + $macro_top_offset}]
+puts [format "floorplan: north macro row top at %.2f um, %.2f um under the north edge" $north_line [expr {$core_top - $north_line}]]
 initialize_floorplan -site $site \
   -die_area [list 0 0 [format %.3f $die_width] [format %.3f $die_height]] \
   -core_area [list [format %.3f $core_left] [format %.3f $core_bottom] [format %.3f $core_right] [format %.3f $core_top]]
@@ -123,7 +105,7 @@ proc row_height_of {row} {
 }
 set north_row_height [row_height_of $north_row]
 set middle_row_height [row_height_of $middle_row]
-set south_band [expr {$core_height - $north_row_height - $north_channel - $middle_row_height}]
+set south_band [expr {$north_line - $core_bottom - $north_row_height - $north_channel - $middle_row_height}]
 if {$south_band < 0.5 * $north_channel} {
   error [format "floorplan: south band of %.1f um is too low" $south_band]
 }
@@ -131,7 +113,17 @@ puts [format "floorplan: south band %.1f um, north channel %.1f um" $south_band 
 
 # Place the macro rows
 set middle_macros [place_macro_row $middle_row bottom [expr {$core_bottom + $south_band}]]
-set north_macros [place_macro_row $north_row top $core_top]
+set north_macros [place_macro_row $north_row top $north_line]
+
+# Block the strip between the north row and the north edge, and remove its
+# rows so that tapcell puts no tap there
+odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] [expr {round($north_line * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > round($north_line * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # Keep cells off the macro edges and out of the channels west of each macro.
 # The channels stay open to the SRAM pin drivers, which are placed by hand,

@@ -51,8 +51,27 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization_now [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-result utilization [expr {$utilization_now >= $utilization - 0.01 && $utilization_now <= $utilization + 0.08}] \
+result "placed utilization" [expr {$utilization_now >= $utilization - 0.01 && $utilization_now <= $utilization + 0.08}] \
   [format "%.1f%%, sized at %.0f%% with up to 8 points for repair" [expr {100 * $utilization_now}] [expr {100 * $utilization}]]
+
+# Starting utilization, from the floorplan database before any repair
+set starting_odb $::env(STARTING_ODB)
+puts "check_floorplan: reading $starting_odb"
+set starting_db [odb::dbDatabase_create]
+odb::read_db $starting_db $starting_odb
+set starting_block [[$starting_db getChip] getBlock]
+set starting_core [$starting_block getCoreArea]
+set starting_area 0.0
+foreach inst [$starting_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne $tap_cell} {
+    set starting_area [expr {$starting_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set starting [expr {$starting_area / ([um [$starting_core dx]] * [um [$starting_core dy]])}]
+result "starting utilization" [expr {abs($starting - $utilization) <= 0.005}] \
+  [format "%.2f%% of a %.1f x %.1f um core against %.0f%% within 0.5 points" [expr {100 * $starting}] \
+    [um [$starting_core dx]] [um [$starting_core dy]] [expr {100 * $utilization}]]
 
 # Macro rows: order, orientation, channels, grid offset and band
 proc macro_named {name} {
@@ -93,13 +112,33 @@ foreach {name channel} $middle_row {
   set inst [macro_named $name]
   if {$inst ne ""} { set middle_top [expr {max($middle_top, [[$inst getBBox] yMax])}] }
 }
+set north_line [$core yMax]
 foreach {name channel} $north_row {
   set inst [macro_named $name]
   if {$inst eq ""} continue
   set box [$inst getBBox]
-  result "north row $name flush" [expr {[$box yMax] == [$core yMax] && [$box yMin] > $middle_top}] \
-    [format "top %.2f um, core top %.2f um" [um [$box yMax]] [um [$core yMax]]]
+  set strip [um [expr {[$core yMax] - [$box yMax]}]]
+  set north_line [expr {min($north_line, [$box yMax])}]
+  result "north row $name under the north edge" [expr {$strip >= 0 && $strip < $macro_top_grid && [$box yMin] > $middle_top}] \
+    [format "top %.2f um, %.2f um under the core top" [um [$box yMax]] $strip]
 }
+
+# The strip above the north row must be blocked and hold no row
+set strip_blocked [expr {$north_line == [$core yMax]}]
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  if {![$blockage isSoft] && [$area xMin] <= [$core xMin] && [$area xMax] >= [$core xMax]
+      && [$area yMin] <= $north_line && [$area yMax] >= [$core yMax]} {
+    set strip_blocked 1
+  }
+}
+set strip_rows 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $north_line} { incr strip_rows }
+}
+result "north strip" [expr {$strip_blocked && !$strip_rows}] \
+  [format "%.2f um, blockage %s, %d rows" [um [expr {[$core yMax] - $north_line}]] \
+    [expr {$strip_blocked ? "present" : "missing"}] $strip_rows]
 set row_macros [expr {([llength $middle_row] + [llength $north_row]) / 2}]
 result "macro count" [expr {[llength $macros] == $row_macros}] "[llength $macros] macros, $row_macros in the rows"
 
