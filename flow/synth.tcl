@@ -36,7 +36,12 @@ yosys splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 yosys dfflibmap -liberty $lib_slow {*}[dont_use_args]
 yosys opt -purge
-yosys abc -liberty $lib_slow -D $synth_period_ps {*}[dont_use_args]
+# Map with ABC's script for Liberty less its dc2 pass. dc2 rewrote the prefix
+# adders into ripple chains of maj3 cells (15 in a row on the tracker's gain
+# path, 0.9 ns each at ss), and the mapper kept them because its delay target
+# never binds.
+set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;strash;&get,-n;&dch,-f;&nf,-D,$synth_period_ps;&put"
+yosys abc -liberty $lib_slow -script $abc_script {*}[dont_use_args]
 yosys setundef -zero
 yosys hilomap -singleton -hicell {*}[lrange $tie_cell 0 1] -locell [lindex $tie_cell 0] [lindex $tie_cell 2]
 yosys opt_clean -purge
