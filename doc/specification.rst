@@ -392,15 +392,22 @@ Floorplan
 
 The block is a rectangle with the wide side south, in the ratio 1.6:1. Its
 starting utilization, counted as standard cells plus macros over the core
-area, is 46 %. The first synthesis gave 509,958 um2 of cells after the scan
-swap, and the macros take 1,994,830 um2 (three 479.78 x 397.5 um and five
-683.1 x 416.54 um), so the core is about 2,952 x 1,825 um. The north edge sits
-about 0.8 um above a multiple of 6.9 um, which lets the SRAM pins route.
+area, is 46 %. The floorplan script sizes the core from the synthesized
+netlist after the scan swap. With 552,475 um2 of cells and 1,994,830 um2 of
+macros (three 479.78 x 397.5 um and five 683.1 x 416.54 um) the core is
+2,976.66 x 1,860.48 um, and the die adds 10 um on each side. The height is
+rounded to whole rows and the width to whole sites, which keeps the starting
+utilization within 0.05 points of 46 %.
+
+The SRAM pins route only where a macro's top edge lies about 0.8 um above a
+multiple of 6.9 um. The middle row is lifted to such a line, and the north
+row is placed on the highest such line under the north edge. The strip above
+the north row, less than 6.9 um high, is blocked and holds no rows.
 
 ================================ ==================================================
 Band, south to north             Contents
 ================================ ==================================================
-South band, about 610 um         lane buffers and deskew at the lane pins, mixer and
+South band, about 650 um         lane buffers and deskew at the lane pins, mixer and
                                  decimator above them, filter logic below
                                  ``u_fir_line_*``, FFT datapath below ``u_fft_buf*``,
                                  stream output at the south-east, APB and register
@@ -408,8 +415,8 @@ South band, about 610 um         lane buffers and deskew at the lane pins, mixer
 Middle macro row                 ``u_fir_line_a``, ``u_fir_line_b``, ``u_fft_buf0``,
                                  ``u_fft_buf1``, west to east, R0
 North channel, about 380 um      ``tracker_eq``, the FIR port 1 capture registers
-North macro row                  ``u_leak_coef``, ``u_re_acc0`` to ``u_re_acc2``, flush
-                                 with the north edge, R0
+North macro row                  ``u_leak_coef``, ``u_re_acc0`` to ``u_re_acc2``, on
+                                 the macro grid under the north edge, R0
 ================================ ==================================================
 
 Each macro has its port 0 clock, select and most address pins on its west
@@ -418,6 +425,11 @@ two FIR macros stand 100 um apart. Port 1 read data leaves on the north face,
 so the dual-port macros sit in the middle row with logic on both sides. The
 macros block met1 to met4, so the gaps of the middle row are the only
 passages between the south band and the north channel.
+
+Every SRAM read-data pin that is used drives one ``buf_4``, placed beside the
+pin outside the macro's keep-out, and the buffer drives the wire to the
+capture register. A macro output is allowed only 27.6 fF, and the capture
+registers can sit several hundred microns away.
 
 The lane pins follow the deserializer's order, which interleaves the lanes bit
 by bit: ``lane0_iq[0]``, ``lane1_iq[0]``, ``lane2_iq[0]``, ``lane3_iq[0]``,
@@ -484,6 +496,14 @@ one on each lane clock and one on ``pclk``. The flow stitches them by location
 after placement. No chain ends on a synchronizer's first stage. Registers that
 load under an enable are gated by ``clock_gate`` cells, whose test enable is
 ``scan_en``.
+
+The flow builds the ``scan_en`` and ``test_mode`` fanouts as buffer trees
+after placement. Their loads are split by location into groups of at most 16
+within 150 um, each group gets a ``buf_4`` at its centre, and the same is
+repeated on those buffers, with three times the span at each level, until the
+port buffer drives at most 16 inputs. The resizer then repeats the long upper
+wires. ``scan_en`` has about 11,600 loads and four levels, ``test_mode`` six
+loads and one level.
 
 Size
 ----

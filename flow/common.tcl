@@ -222,3 +222,73 @@ proc repair_design_with_test_mode {} {
   repair_design
   set_case_analysis 0 $test_mode
 }
+
+# Split loads {iterm x y} by location, halving the longer side at the median,
+# until each group holds at most $size loads within $span dbu
+proc split_loads {loads size span} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $size && $width + $height <= $span} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_loads [lrange $sorted $half end] $size $span]]
+}
+
+# Build a buffer tree on a net of many loads: group the loads by location,
+# put a buffer at the centre of each group and repeat on those buffers, with
+# three times the span a level, until the driver has at most $size loads
+proc build_fanout_tree {net_name cell size span prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "flow: no net $net_name for a fanout tree"
+  }
+  set span [expr {round($span * $dbu)}]
+  set level 0
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend loads [list $iterm $x $y]
+    }
+    if {$level > 0 && [llength $loads] <= $size} break
+    set groups [split_loads $loads $size $span]
+    puts "flow: $net_name level $level, [llength $loads] loads in [llength $groups] groups"
+    set index 0
+    foreach group $groups {
+      set pins {}
+      set x 0
+      set y 0
+      foreach load $group {
+        lassign $load iterm load_x load_y
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      set x [expr {$x / double([llength $group]) / $dbu}]
+      set y [expr {$y / double([llength $group]) / $dbu}]
+      insert_buffer -net $net_name -load_pins $pins -buffer_cell $cell -location [list $x $y] \
+        -buffer_name ${prefix}_${level}_$index -net_name ${prefix}_${level}_${index}_net
+      incr index
+    }
+    set span [expr {$span * 3}]
+    incr level
+  }
+}

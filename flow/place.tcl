@@ -55,8 +55,51 @@ foreach inst [$block getInsts] {
   lappend drivers $inst
 }
 puts "place: [llength $drivers] SRAM pin drivers moved to their pins"
+
+# Give every SRAM read-data pin a buffer beside it, because the macro drives
+# at most 27.6 fF and the capture registers can sit far off. The buffer goes
+# outside the keep-out on the pin's face.
+set read_buffer_cell sky130_fd_sc_hd__buf_4
+set read_buffers {}
+set middle_names {}
+foreach {name channel} $middle_row { lappend middle_names $name.u_macro }
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro [$inst getBBox]
+  set north_halo [expr {[string map {\\ ""} [$inst getName]] in $middle_names ? $north_face_keepout : $macro_halo}]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] < 2} continue
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set faces [list \
+      [expr {[$pin_box yMin] - [$macro yMin]}] south \
+      [expr {[$macro yMax] - [$pin_box yMax]}] north \
+      [expr {[$pin_box xMin] - [$macro xMin]}] west \
+      [expr {[$macro xMax] - [$pin_box xMax]}] east]
+    switch [lindex [lsort -integer -stride 2 -index 0 $faces] 1] {
+      south { set y [expr {[$macro yMin] / double($dbu) - $macro_halo - 2.72}] }
+      north { set y [expr {[$macro yMax] / double($dbu) + $north_halo}] }
+      west  { set x [expr {[$macro xMin] / double($dbu) - $macro_halo - 4.0}] }
+      east  { set x [expr {[$macro xMax] / double($dbu) + $macro_halo}] }
+    }
+    set name [regsub -all {\W+} "[$inst getName]_[[$iterm getMTerm] getName]" _]
+    insert_buffer -net [$net getName] -buffer_cell $read_buffer_cell -location [list $x $y] \
+      -buffer_name ${name}_read_buffer -net_name ${name}_read
+    set pin_net [$iterm getNet]
+    foreach load [$pin_net getITerms] {
+      if {[$load getInst] ne $inst} {
+        lappend read_buffers [$load getInst]
+      }
+    }
+    $pin_net setDoNotTouch 1
+  }
+}
+puts "place: [llength $read_buffers] SRAM read-data buffers at their pins"
 detailed_placement
-foreach inst $drivers {
+foreach inst [concat $drivers $read_buffers] {
   $inst setPlacementStatus FIRM
 }
 
@@ -81,6 +124,15 @@ foreach bterm [$block getBTerms] {
   insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
     -buffer_name ${name}_port_buffer -net_name ${name}_port_buffered
   puts "place: buffered [$bterm getName] by insert_buffer"
+}
+
+# Build the scan_en and test_mode fanouts as buffer trees, each leaf buffer
+# at the centre of at most 16 loads within 150 um. The resizer then repeats
+# the long upper wires.
+foreach port {scan_en test_mode} {
+  set port_buffer [[[$block findBTerm $port] getNet] getITerms]
+  set net [[[[lindex $port_buffer 0] getInst] findITerm X] getNet]
+  build_fanout_tree [$net getName] sky130_fd_sc_hd__buf_4 16 150 ${port}_tree
 }
 
 # Repair slew, capacitance and fanout. The pin drivers are marked dont_touch
