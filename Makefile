@@ -239,6 +239,36 @@ four-state:
 	  $(RTL_FILES) tb/four_state_tb.sv 2>&1 | { grep -v 'constant selects in always_' || true; }
 	vvp -n $(FOUR_STATE)/four_state.vvp | tee $(FOUR_STATE)/four_state.log
 
+# Bench runs with a random capture delay in the first stage of every
+# sync_2ff, modelled by tb/sync_2ff_capture_delay.sv under SYNC_CAPTURE_DELAY.
+# They are the sign-off bench's runs, the widest lane-skew sweep at four more
+# seeds and zero skew at two. The last run captures every change two cycles
+# late and must fail on the deskew latency.
+SYNC_DELAY       := build/sync_delay
+SYNC_DELAY_BENCH := $(shell python3 -c 'import json; print(" ".join("pass:" + ",".join(word.lstrip("+") for word in run.split()) for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+SYNC_DELAY_WIDE  := test=sweep,case=guardband,skew=6031,phase=99005025
+SYNC_DELAY_ZERO  := test=sweep,case=guardband,skew=0000,phase=00000000
+SYNC_DELAY_RUNS  ?= $(SYNC_DELAY_BENCH) $(foreach seed,2 3 4 5,pass:$(SYNC_DELAY_WIDE),seed=$(seed)) \
+                    pass:$(SYNC_DELAY_ZERO),seed=1 pass:$(SYNC_DELAY_ZERO),seed=2 \
+                    fail=deskew:$(SYNC_DELAY_WIDE),sync_late_cycles=2,sync_late_percent=100
+SYNC_DELAY_DEFINE ?= -DSYNC_CAPTURE_DELAY
+
+.PHONY: sync-delay-sweep
+sync-delay-sweep:
+	mkdir -p $(SYNC_DELAY)
+	for sram in $(SRAMS); do \
+	  sed -e 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
+	      $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$$sram.v > $(SYNC_DELAY)/$$sram.v; \
+	done
+	verilator --binary --timing -j $(THREADS) $(SYNC_DELAY_DEFINE) -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -I. \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module molasse_evm_tb -Mdir $(SYNC_DELAY)/obj -o sync_delay_bench \
+	  $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(foreach sram,$(SRAMS),$(SYNC_DELAY)/$(sram).v) \
+	  $(subst rtl/sync_2ff.sv,tb/sync_2ff_capture_delay.sv,$(RTL_FILES)) tb/molasse_evm_tb.sv \
+	  > $(SYNC_DELAY)/verilator.log 2>&1 || { tail -20 $(SYNC_DELAY)/verilator.log; exit 1; }
+	bash tb/sync_delay_sweep.sh $(SYNC_DELAY)/obj/sync_delay_bench $(SYNC_DELAY) $(SYNC_DELAY_RUNS) \
+	  | tee $(SYNC_DELAY)/sync_delay_sweep.log
+
 # Layout picture of the README, from any stage
 PICTURE_ODB ?= $(BUILD)/final.odb
 picture: $(PICTURE_ODB) | $(BUILD)/reports

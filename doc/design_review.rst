@@ -155,8 +155,13 @@ run that covers it. A covering entry names a run only once that run exists.
      - A held frame-start word is dropped only above 8 words, which the
        16-entry buffer allows.
      - Sweep run with 6.99 samples of spread between the earliest and latest
-       lanes (run r005). Random pointer delays at the synchronizers cannot be
-       made in RTL simulation and remain open.
+       lanes (run r005). ``make sync-delay-sweep`` (run r011): every bench run,
+       and the same sweep at four more seeds and at zero skew, with each bit
+       of every ``sync_2ff`` captured 0 or 1 cycle late at random. All pass
+       bit-exact with a deskew latency of 7 or 8 cycles. A probe showed the
+       earliest lane holding 8 words at alignment, the most that the rule
+       keeps, with and without the delay. With every capture 2 cycles late
+       the sweep fails at 9 cycles.
    * - S5
      - A timing step to t - 1 that reaches the FFT engine in the last two
        samples of the gap ahead of a slot's first window (a step to t + 1 in

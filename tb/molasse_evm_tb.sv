@@ -27,7 +27,6 @@ module molasse_evm_tb;
 
   localparam int SYMBOL_CYCLES_LIMIT = 1372;
   localparam int DESKEW_CYCLES_LIMIT = 8;
-  localparam int APB_TIMEOUT_CYCLES  = 200;
   localparam int FIFO_WORDS          = 32;
   localparam int WRITE_EFFECT_CYCLES = 16;
   localparam int QUIET_CYCLES        = 600;
@@ -36,6 +35,11 @@ module molasse_evm_tb;
   // words, so the 8 written during a minimum-length core reset and the 2 or 3
   // of the pointer crossings can fill its 16 entries.
   localparam int LEAD_TO_FILL        = 3;
+
+  // A leakage memory access waits until the tracker has finished its
+  // branch-symbol, up to about 290 core cycles or 190 pclk cycles, so an
+  // APB access is given twice that before the bench calls it hung.
+  localparam int APB_TIMEOUT_CYCLES  = 400;
 
   localparam int OVERRIDE_DROP_VALID  = 1;
   localparam int OVERRIDE_ZERO_SAMPLE = 2;
