@@ -140,10 +140,12 @@ PYTHON_EXE ?= python3
 PLATFORM   := $(FLOW_HOME)/platforms/sky130hd
 VIEWS      := build/views
 CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SHIFT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 STREAM_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(KIT))
 STREAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
               $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
-VIEW_FILES := $(addprefix $(VIEWS)/molasse_evm,.gds .lef .v _pg.v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) \
+VIEW_FILES := $(addprefix $(VIEWS)/molasse_evm,.gds .lef .v _pg.v $(foreach corner,$(CORNERS),_$(corner).spef _func_$(corner).lib _func_$(corner).sdc)) \
+              $(foreach corner,$(SHIFT_CORNERS),$(VIEWS)/molasse_evm_shift_$(corner).lib $(VIEWS)/molasse_evm_shift_$(corner).sdc) \
               $(addprefix $(VIEWS)/,func.sdc shift.sdc crossings.sdc)
 
 finish: $(BUILD)/final.odb
@@ -153,7 +155,8 @@ views: $(VIEW_FILES)
 $(eval $(call stamp,eco,$(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl flow/timing_report.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
 $(eval $(call stamp,finish,$(BUILD)/8_eco.odb flow/finish.tcl $(COMMON)))
 $(eval $(call stamp,gds,$(BUILD)/final.def flow/gds.py $(PLATFORM)/sky130hd.lyt $(STREAM_LEF) $(STREAM_GDS)))
-$(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/corner_view.tcl $(COMMON) $(SDC) constraints/shift.sdc $(KIT)))
+$(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/corner_view.tcl $(COMMON) $(SDC) constraints/shift.sdc \
+  constraints/handoff/func.sdc constraints/handoff/shift.sdc $(KIT)))
 
 $(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/stamps/finish.hash | $(BUILD)/logs $(BUILD)/reports
 	PREVIOUS_ODB=$(BUILD)/8_eco.odb STAGE_ODB=$(BUILD)/final.odb STAGE_DEF=$(BUILD)/final.def REPORT_DIR=$(BUILD)/reports \
@@ -163,16 +166,48 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds.hash | $(BUILD)/logs
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --lyt $(PLATFORM)/sky130hd.lyt \
 	  --lef $(STREAM_LEF) --gds $(STREAM_GDS) --out $@ 2>&1 | tee $(BUILD)/logs/10_gds.log
 
-# Each corner's timing view is written in a session of its own
+# Each mode and corner's timing view and hand-off constraints are written in
+# a session of their own. The functional session of a corner extracts its
+# parasitics, so it runs ahead of the shift session of that corner.
 $(VIEW_FILES) &: $(BUILD)/stamps/views.hash | $(BUILD)/logs
 	mkdir -p $(VIEWS)
 	FINAL_ODB=$(BUILD)/final.odb VIEW_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/11_views.log
-	for corner in $(CORNERS); do \
-	  VIEW_CORNER=$$corner FINAL_ODB=$(BUILD)/final.odb VIEW_DIR=$(VIEWS) $(OPENROAD) flow/corner_view.tcl 2>&1 \
-	    | tee -a $(BUILD)/logs/11_views.log || exit 1; \
+	for view in $(foreach corner,$(CORNERS),func:$(corner)) $(foreach corner,$(SHIFT_CORNERS),shift:$(corner)); do \
+	  VIEW_MODE=$${view%%:*} VIEW_CORNER=$${view#*:} FINAL_ODB=$(BUILD)/final.odb VIEW_DIR=$(VIEWS) \
+	    $(OPENROAD) flow/corner_view.tcl 2>&1 | tee -a $(BUILD)/logs/11_views.log || exit 1; \
 	done
 	cp $(BUILD)/final.gds $(VIEWS)/molasse_evm.gds
 	cp $(SDC) constraints/shift.sdc $(VIEWS)/
+
+# Checks of the hand-off views as the chip sees them. Each mode's model is
+# timed with its hand-off constraints at ss and ff beside the flat layout
+# with its parasitics, and at tt alone. The abstract is placed and routed to
+# as a macro in a top of its own. Run after make views.
+VIEWS_CHECK := build/views_check
+
+.PHONY: views-check
+views-check:
+	rm -rf $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_CHECK)
+	status=0; \
+	for view in $(foreach mode,func shift,$(foreach corner,$(SHIFT_CORNERS),$(mode):$(corner))); do \
+	  mode=$${view%%:*}; corner=$${view#*:}; \
+	  echo "views-check: flat timing of $$mode at $$corner"; \
+	  FLAT_ODB=$(BUILD)/final.odb FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SPEF=$(VIEWS)/molasse_evm_$$corner.spef \
+	    FLAT_REPORT=$(VIEWS_CHECK)/flat_$${mode}_$$corner.txt $(OPENROAD) scripts/handoff_flat.tcl \
+	    > $(VIEWS_CHECK)/flat_$${mode}_$$corner.log 2>&1 || { tail -5 $(VIEWS_CHECK)/flat_$${mode}_$$corner.log; status=1; }; \
+	  HANDOFF_VIEWS=$(VIEWS) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_WORK=$(VIEWS_CHECK)/$${mode}_$$corner \
+	    HANDOFF_FLAT=$(VIEWS_CHECK)/flat_$${mode}_$$corner.txt sta -no_init -no_splash -exit scripts/handoff_timing.tcl \
+	    | tee $(VIEWS_CHECK)/handoff_$${mode}_$$corner.log || status=1; \
+	done; \
+	HANDOFF_VIEWS=$(VIEWS) HANDOFF_MODE=func HANDOFF_CORNER=tt_025C_1v80 HANDOFF_WORK=$(VIEWS_CHECK)/func_tt_025C_1v80 \
+	  sta -no_init -no_splash -exit scripts/handoff_timing.tcl | tee $(VIEWS_CHECK)/handoff_func_tt_025C_1v80.log || status=1; \
+	echo "views-check: abstract placed and routed as a macro"; \
+	ABSTRACT_LEF=$(VIEWS)/molasse_evm.lef ABSTRACT_WORK=$(VIEWS_CHECK)/abstract \
+	  $(OPENROAD) scripts/abstract_check.tcl > $(VIEWS_CHECK)/abstract.log 2>&1 \
+	  && grep '^abstract_check:' $(VIEWS_CHECK)/abstract.log \
+	  || { grep -E '^abstract_check:|ERROR' $(VIEWS_CHECK)/abstract.log; status=1; }; \
+	exit $$status
 
 # Scan shift simulation through every chain of a placed or routed database.
 # The chain files come from the stitching at placement and hold for every

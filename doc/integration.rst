@@ -68,30 +68,74 @@ Views and constraints
 ---------------------
 
 ``make views`` writes every view into ``build/views`` from the finished
-database. Each corner's Liberty and SPEF come from an OpenROAD session that
-holds only that corner's library.
+database. Each mode and corner's timing model and hand-off constraints come
+from an OpenROAD session that holds only that corner's library.
 
-======================================= ==========================================================
-View                                    Content
-======================================= ==========================================================
-``molasse_evm.gds``                     layout with the standard cells and SRAM macros merged in
-``molasse_evm.lef``                     abstract, li1 to met4 blocked over the die, one ``VDD``
-                                        and one ``VSS`` pin on each met5 strap end
-``molasse_evm_<corner>.lib``            timing model for ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
-``molasse_evm.v``, ``molasse_evm_pg.v`` final netlist with scan, without and with supply pins
-``molasse_evm_<corner>.spef``           parasitics extracted with the PDK's maximum, nominal and
-                                        minimum RC rules for ss, tt and ff
-``func.sdc``, ``shift.sdc``,            the block's constraints by mode and its crossings
-``crossings.sdc``
-======================================= ==========================================================
+======================================= ========== =============== ==========================================
+View                                    Mode       Corners         Content
+======================================= ========== =============== ==========================================
+``molasse_evm.gds``                                                layout with the standard cells and SRAM
+                                                                   macros merged in
+``molasse_evm.lef``                                                abstract, li1 to met4 blocked over the
+                                                                   die, one ``VDD`` and one ``VSS`` pin on
+                                                                   each met5 strap
+``molasse_evm_func_<corner>.lib``       func       ss, tt, ff      timing model
+``molasse_evm_shift_<corner>.lib``      shift      ss, ff          timing model
+``molasse_evm_func_<corner>.sdc``       func       ss, tt, ff      hand-off constraints for the model
+``molasse_evm_shift_<corner>.sdc``      shift      ss, ff          hand-off constraints for the model
+``molasse_evm.v``, ``molasse_evm_pg.v`` both                       final netlist with scan, without and
+                                                                   with supply pins
+``molasse_evm_<corner>.spef``           both       ss, tt, ff      parasitics extracted with the PDK's
+                                                                   maximum, nominal and minimum RC rules
+``func.sdc``, ``shift.sdc``,            func,                      the block's own constraints by mode and
+``crossings.sdc``                       shift                      its crossings
+======================================= ========== =============== ==========================================
 
-The timing models are written from ``func.sdc`` without its
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
+
+The block's budgets are stated in its own constraints, ``func.sdc`` and
+``shift.sdc`` with ``crossings.sdc``, which time the flat layout at sign-off.
+They count the stream, APB and scan budgets from the mean clock arrival at the
+block's registers, and the lane budgets from the lane clock at its pin. They
+source the sign-off command's clock-arrival procedures, so they read only
+where that command is installed. The chip reads the hand-off constraints of
+each mode and corner with the model of the same mode and corner. They need
+no other file and hold the same budgets at the block's pins. Each clock is
+propagated from its pin, so the model's arcs keep the insertion delay that
+they contain. Each budget that counts from the registers is set against a
+virtual clock (``core_clk_io``, ``lck0_io`` and so on) whose source latency
+is that tree's mean insertion delay at the corner, as measured on the final
+layout. Your clock tree meets these budgets when it clocks your interface
+registers that much after the block's clock pin, which is what a tree does
+when it balances the pin by the model's own insertion delay
+(``min_clock_tree_path`` and ``max_clock_tree_path``). If you time the model
+with ideal clocks, the timer takes that insertion delay out of the arcs
+again.
+
+The timing models are written from the block's constraints without their
 ``set_driving_cell``, so that no port driver is counted into an arc. They
 include the block's own 5 % derates and the 10 % on the SRAMs, so you must
-not derate this instance again. They cover the functional mode only.
+not derate this instance again. The crossings between the six clocks all lie
+inside the block and are bounded there, so the models have no arc between
+two clocks and the hand-off constraints set no exception. ``apb_penable``
+and ``apb_paddr[1:0]`` have no arc, because the APB slave takes each transfer
+in its setup phase and decodes word addresses. ``scan_en`` and ``test_mode``
+have none either, because each mode holds them constant.
 
-The supplies join the chip grid at both ends of every met5 strap, on the
-east and west edges. Met5 between the straps is free for the chip's routing.
+Place the block with its origin on a multiple of the met2 pitch (0.46 um) in
+x and of the met3 pitch (0.68 um) in y, so that its south pins on met2 and
+west pins on met3 stay on the kit's routing tracks. The supplies join the
+chip grid at both ends of every met5 strap, on the east and west edges. Met5
+between the straps is free for the chip's routing.
+
+``make views-check`` checks the views as you will use them. It times each
+mode's model at ss and ff with its hand-off constraints in a wrapper that
+gives every pin a port, sets the worst path of each port group beside the
+flat layout's, and fails on a port with no arc, a negative slack or a
+warning from the constraints. It then places the abstract in a larger die,
+routes every signal pin to a port across the margin, and fails on a pin off
+its edge or off the track grid, on a routing violation, or on a supply that
+does not cross the block on met5.
 
 The SRAM macros have a typical Liberty view only, so every figure that rests
 on their timing at ss or ff is an estimate.
