@@ -322,6 +322,7 @@ signoff: $(VIEW_FILES)
 	$(MAKE) check-floorplan FLOORPLAN_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) scan-sim SCAN_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
 
 # Checks of every landing

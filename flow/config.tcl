@@ -94,8 +94,11 @@ set supply_pin_length 4.0
 set place_density    0.40
 set tap_distance     14
 
-# Timing repair after placement
+# Timing repair after placement. Setup is repaired to a margin, because
+# global routing took 0.67 ns from the placed estimate in the first run of
+# this floorplan, and routing and the ECO take more.
 set repair_max_utilization 60
+set setup_margin     0.15
 
 # Trial clock tree
 set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

@@ -61,7 +61,7 @@ report_tns
 set hold_margin 0.15
 global_route -start_incremental
 repair_design_around_pin_drivers
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -155,7 +155,7 @@ report_tns
 
 # Repair setup at both corners, which binds at the slow one
 estimate_parasitics -placement
-repair_timing -setup -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
 detailed_placement
 global_connect
 check_placement -verbose -report_file_name $::env(REPORT_DIR)/place_check.rpt
