@@ -338,3 +338,11 @@ ci-model:
 
 clean:
 	rm -rf $(BUILD)
+
+# Pin tables of the integration notes, from the final database or from any
+# placed one, since the pins do not move after placement
+PIN_ODB ?= $(BUILD)/final.odb
+
+.PHONY: pin-table
+pin-table: $(PIN_ODB)
+	PIN_ODB=$(PIN_ODB) PIN_TABLE=doc/pin_order.rst $(OPENROAD) scripts/pin_table.tcl
