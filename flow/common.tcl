@@ -212,6 +212,22 @@ proc repair_design_around_pin_drivers {} {
   }
 }
 
+# Run repair_antennas with the dont_touch nets open to it, because a diode
+# on an SRAM read-data pin net stops it (ODB-0373), and keep them after
+proc repair_antennas_on_every_net {args} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend nets $net
+    }
+  }
+  repair_antennas {*}$args
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+}
+
 # Run repair_design with test_mode free, because case analysis holds it in
 # both modes and the resizer then leaves its net alone: run r009 had 2.07 ns
 # of slew at the reset bypass multiplexers. Only for this step, since a free

@@ -174,7 +174,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   puts "eco: round $round, $violations nets break the antenna rule"
   if {!$violations} break
-  repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
+  repair_antennas_on_every_net -iterations 5 -ratio_margin $antenna_ratio_margin
   detailed_placement
   global_connect
   route_eco $report_dir

@@ -69,7 +69,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 
 # Protect long nets with diodes before the detailed route, with a margin on
 # the ratio because the final wires differ from the guides
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas_on_every_net -iterations 5 -ratio_margin 30
 global_connect
 check_placement
 

@@ -29,7 +29,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   puts "route: round $round, $violations nets break the antenna rule"
   if {!$violations} break
-  repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
+  repair_antennas_on_every_net -iterations 5 -ratio_margin $antenna_ratio_margin
   detailed_placement
   global_connect
   detailed_route \
