@@ -146,3 +146,51 @@ layout, against which the record check holds every later full run.
      - n/a
      - same placement as r009
      - ``r010_balanced_h_tree.rst``
+   * - r011 sync delay
+     - 0b9ac76
+     - bench runs with a random capture delay at every synchronizer
+       (``make sync-delay-sweep``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r011_sync_capture_delay.rst``
+   * - r012 FFT step
+     - b3db3f7
+     - bench with the slot-gap assertion, and the late step planted as a
+       fault
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r012_fft_late_timing_step.rst``
+   * - r013 views
+     - b27d185
+     - hand-off views of run r009's layout built again and checked as a
+       macro
+     - 45,023
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - same layout as r009
+     - ``r013_handoff_views.rst``
+   * - r015 groute
+     - 49cbcbb
+     - synthesis to global route with the 46 % outline, adders without
+       ``dc2``, SRAM read buffers, scan trees and a 0.15 ns setup margin
+     - 46,846
+     - +0.03 (global route)
+     - 0
+     - +0.11
+     - 0
+     - n/a
+     - 46.0 % of 5.54 mm2 at the start
+     - ``r015_outline_adders_and_buffers.rst``
