@@ -100,13 +100,15 @@ spef_slow := ss_100C_1v60.spef
 spef_fast := ff_n40C_1v95.spef
 corner_spef = $(if $(SPEF_DIR),$(SPEF_DIR)/$(spef_$(1)))
 
-# Insertion delay and skew of every clock at both corners. Without SPEF_DIR
-# the wires are estimated from placement, or from a global route of their own
-# with CLOCK_GLOBAL_ROUTE=1.
-export CLOCK_GLOBAL_ROUTE
+# Insertion delay and skew of every clock at the slow, typical and fast
+# corners, with the clock-pin slew at the typical one and the stages of the
+# core tree. Without SPEF_DIR the wires are estimated from placement, or from
+# a global route of their own with CLOCK_GLOBAL_ROUTE=1.
+spef_typical := tt_025C_1v80.spef
+export CLOCK_GLOBAL_ROUTE CLOCK_SLEW_LIMIT
 clock-report: $(CHECK_ODB) | $(BUILD)/reports
 	status=0; \
-	$(foreach corner,slow fast,CLOCK_ODB=$(CHECK_ODB) CLOCK_CORNER=$(corner) CLOCK_SPEF=$(call corner_spef,$(corner)) \
+	$(foreach corner,slow typical fast,CLOCK_ODB=$(CHECK_ODB) CLOCK_CORNER=$(corner) CLOCK_SPEF=$(call corner_spef,$(corner)) \
 	  CLOCK_REPORT=$(BUILD)/reports/clock_$(corner).rpt $(OPENROAD) scripts/clock_report.tcl || status=1;) \
 	exit $$status
 

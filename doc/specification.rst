@@ -474,8 +474,12 @@ Tap groups         ``clkbuf_16`` at each of the 16 nodes, one for each group of
                    up to 10 loads of the nearest of 64 tap points, wired to the
                    group's centre
 Leaves             ``clkbuf_8`` for up to 16 registers within 200 um
-                   (``clkbuf_4`` up to 8), or a copy of a clock gate,
-                   ``sdlclkp_4``, for up to 6 of its registers within 120 um
+                   (``clkbuf_4`` up to 8), one size larger where their
+                   registers see more than 0.19 ns of slew at ss, or a copy
+                   of a clock gate, ``sdlclkp_4``, for up to 6 of its
+                   registers within 120 um
+Early leaves       a ``clkbuf_2`` ahead of each leaf or gate copy whose
+                   registers arrive more than 0.2 ns before the tree's mean
 SRAM clock pins    two ``clkbuf_2`` of their own at each pin, which bring the
                    pin to the registers' arrival
 ================== ============================================================
@@ -487,9 +491,22 @@ gets several in parallel, so that the nodes of one level switch together. A
 gate with more registers than a leaf takes copies with the same enable, so
 that no gated branch is a stage deeper than a free one. The gate copies and
 the smallest leaf are sized for the clock-pin slew limit of 150 ps at the
-typical corner. The lane and ``pclk`` trees have no H-tree: the root drives
+typical corner. A leaf's slew at tt is about 0.64 of that at ss, and the
+global route adds about 8 % to the placement estimate, so the flow holds
+leaves to 0.19 ns at ss with placement estimates, which leaves about 20 ps
+of margin at tt. The lane and ``pclk`` trees have no H-tree: the root drives
 tap groups at the centre of their sinks. Trunk wires get a repeater every
 1.4 mm at most.
+
+Most of the core skew comes from the last two stages. A tap group or a leaf
+with few loads switches early: a ``clkbuf_16`` tap with two leaves and a
+leaf with one register brought that register 0.4 ns ahead of the tree's
+mean, while a full gate copy takes 0.47 ns against 0.22 ns for such a leaf.
+Resizing does not move these leaves, because a ``clkbuf_2`` with one
+register is no slower than a ``clkbuf_4`` and a smaller gate copy breaks
+the slew limit. Instead the flow times the built tree at ss with placement
+estimates and puts a ``clkbuf_2`` ahead of every leaf or gate copy that
+arrives early.
 
 Full scan uses 16 chains, each within one clock domain: 11 on ``core_clk``,
 one on each lane clock and one on ``pclk``. The flow stitches them by location

@@ -334,3 +334,78 @@ proc build_clock_tree {clock depth} {
   [clock_branch ${clock}_root $::clock_trunk_cell $root_point $centre $inputs] connect $port_net
   puts "clock_tree: $clock built with $::clock_buffers buffers"
 }
+
+# Load pins on the net of an output
+proc sink_pins {iterm} {
+  set pins {}
+  foreach load [[$iterm getNet] getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# Leaf buffers and gate copies of one clock, each with its input and output
+proc clock_leaves {clock} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${clock}_leaf_\\d+\$" [$inst getName]]} {
+      lappend cells [list $inst A X]
+    } elseif {[string match *sdlclkp* [[$inst getMaster] getName]] &&
+              $clock in [lmap found [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $found}]} {
+      lappend cells [list $inst CLK GCLK]
+    }
+  }
+  return $cells
+}
+
+# Give a leaf buffer the next larger size where the slew at its registers
+# is over the leaf limit at the slow corner. Gate copies keep their size.
+proc size_clock_leaves {clock} {
+  set db [ord::get_db]
+  set larger 0
+  set over 0
+  foreach item [clock_leaves $clock] {
+    lassign $item inst input output
+    set pins [sink_pins [$inst findITerm $output]]
+    set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+    if {$slew <= $::clock_leaf_slew} continue
+    set index [lsearch -exact $::clock_leaf_sizes [[$inst getMaster] getName]]
+    if {$index < 0} continue
+    if {$index == [llength $::clock_leaf_sizes] - 1} {
+      incr over
+      continue
+    }
+    $inst swapMaster [$db findMaster [lindex $::clock_leaf_sizes [expr {$index + 1}]]]
+    incr larger
+  }
+  puts "clock_tree: $clock has $larger leaf buffers sized up for slew, $over over the limit at the largest size"
+}
+
+# Put a small buffer ahead of every leaf buffer or gate copy whose registers
+# come more than the margin before the mean arrival of the tree. Resizing
+# such a leaf does not serve: a clkbuf_2 with one register is no slower
+# than a clkbuf_4, and a smaller gate breaks the slew limit.
+proc delay_early_leaves {clock} {
+  set cells [clock_leaves $clock]
+  set means {}
+  set all {}
+  foreach item $cells {
+    lassign $item inst input output
+    set arrivals [lmap pin [sink_pins [$inst findITerm $output]] {get_property $pin arrival_max_rise}]
+    lappend means [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend all {*}$arrivals
+  }
+  set target [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set index 0
+  foreach item $cells mean $means {
+    lassign $item inst input output
+    if {$mean >= $target - $::clock_early_margin} continue
+    set iterm [$inst findITerm $input]
+    set net [$iterm getNet]
+    [clock_buffer ${clock}_delay_$index $::clock_delay_cell [iterm_location $iterm] [list $iterm]] connect $net
+    incr index
+  }
+  puts [format "clock_tree: %s mean arrival %.3f ns, %d of %d leaves and gates delayed" $clock $target $index [llength $cells]]
+}

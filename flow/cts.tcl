@@ -63,6 +63,22 @@ read_constraints constraints/func.sdc
 free_scan_enable
 estimate_parasitics -placement
 
+# Balance the core tree's leaves. A small leaf under a lightly loaded tap
+# came 0.4 ns ahead of the tree's mean arrival, which set the core skew,
+# and the largest leaves broke the clock-pin slew limit at the typical
+# corner.
+set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_leaf_slew 0.19
+set clock_delay_cell sky130_fd_sc_hd__clkbuf_2
+set clock_early_margin 0.2
+size_clock_leaves core_clk
+estimate_parasitics -placement
+delay_early_leaves core_clk
+detailed_placement
+global_connect
+check_placement
+estimate_parasitics -placement
+
 # Report insertion delay and skew per clock at the slow corner
 utl::teeFileBegin $report_dir/cts_clocks.rpt
 foreach clock {core_clk lck0 lck1 lck2 lck3 pclk} {

@@ -7,10 +7,11 @@ set odb $::env(CLOCK_ODB)
 set corner $::env(CLOCK_CORNER)
 set report_file $::env(CLOCK_REPORT)
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
-set libraries [dict create slow $lib_slow fast $lib_fast]
+set libraries [dict create slow $lib_slow typical $kit_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib fast $lib_fast]
 if {![dict exists $libraries $corner]} {
-  error "clock_report: corner $corner is neither slow nor fast"
+  error "clock_report: corner $corner is not one of [dict keys $libraries]"
 }
+source scripts/clock_stages.tcl
 
 # Limits of the specification in ns: insertion, then skew
 set limits {
@@ -21,6 +22,12 @@ set limits {
   lck3     {3.0 0.5}
   pclk     {4.0 {}}
 }
+
+# Clock-pin slew limit at the typical corner in ps. That corner only
+# reports, because the specification's insertion and skew limits hold at ss
+# and ff and the sign-off command judges the slew. CLOCK_SLEW_LIMIT sets the
+# figure that the report counts pins against.
+set slew_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 150.0}]
 
 # Load one corner only, so that every arrival belongs to it
 if {$spef ne "" && ![file readable $spef]} {
@@ -135,6 +142,9 @@ dict for {clock limit} $limits {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set skew [expr {$high - $low}]
   set ok [expr {$high <= $insertion_limit && ($skew_limit eq "" || $skew <= $skew_limit)}]
+  if {$corner eq "typical"} {
+    set ok 1
+  }
   if {!$ok} { incr failed }
   puts $report [format "%-9s %6d %8.3f %8.3f %8.3f %8.3f %10s %10s  %s" $clock [llength $arrivals] \
     $low $high $mean $skew $insertion_limit [expr {$skew_limit eq "" ? "none" : $skew_limit}] [expr {$ok ? "pass" : "FAIL"}]]
@@ -159,6 +169,31 @@ foreach pin [all_registers -clock_pins] {
     puts "clock_report: FAIL  [get_full_name $pin] has no clock arrival"
     incr failed
   }
+}
+
+# Report the slew at every clock pin at the typical corner
+if {$corner eq "typical"} {
+  set over {}
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach pin $all_sinks {
+    set slew [expr {1000 * max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $slew_limit} {
+      lappend over [list [get_full_name $pin] $slew]
+    }
+  }
+  set report [open $report_file a]
+  puts $report ""
+  puts $report [format "Clock-pin slew: %d pins, worst %.1f ps at %s, limit %.1f ps, %d over  %s" \
+    [llength $all_sinks] $worst_slew $worst_pin $slew_limit [llength $over] [expr {[llength $over] ? "over" : "within"}]]
+  foreach item [lrange [lsort -real -decreasing -index 1 $over] 0 19] {
+    puts $report [format "  %-70s %7.1f ps" {*}$item]
+  }
+  close $report
 }
 
 set report [open $report_file]
@@ -206,6 +241,13 @@ if {$spef ne ""} {
     incr failed
   }
 }
+
+# Stages of the core tree and its port registers
+set stages_file [file rootname $report_file]_stages.rpt
+report_clock_stages core_clk $corner $stages_file
+report_port_registers core_clk $corner $stages_file
+puts "clock_report: stages of core_clk in $stages_file"
+puts [exec cat $stages_file]
 
 puts "clock_report: $failed failures at the $corner corner"
 if {$failed} {
