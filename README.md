@@ -11,23 +11,24 @@ APB3. The block holds about 45,000 cells and eight SRAM macros.
 
 ![Routed layout of run r009: macros blue, cells coloured by unit](doc/images/layout.png)
 
-**Status: not signed off.** Run r009 took a clean clone through every stage,
-the ECO included, to a routed, filled and streamed layout with no router
-violation, no antenna fault and no met3 minimum-area shape, and ran the
-sign-off command on it. Setup at ss misses by 0.488 ns on one carry path, and
-the core clock tree and a few electrical items miss; every open item stands
-in `signoff/pending`. The full `make signoff` of that layout gave SIGNOFF
-FAIL: 26 checks passed, slack, clocks and electrical stayed open, and the
-record check failed because `runs/signoff.csv` did not exist yet; it was then
-recorded from the same layout. Timing figures rest on the SRAMs'
-typical-only view and are estimates.
+**Status: not signed off.** The last full run, r009, took a clean clone
+through every stage to a routed, filled and streamed layout and gave SIGNOFF
+FAIL with setup, the core clock tree and some electrical items open. Since
+then the core keeps the size of 46 % starting utilization, synthesis no
+longer turns prefix adders into ripple carries, every SRAM read-data pin has
+a buffer at the pin, and the core tree delays its early leaves. These were
+judged through global route (runs r014 and r015). Run r016, one uninterrupted
+`make signoff` of commit 91f2875, is in progress. Every open item stands in
+`signoff/pending`. Timing figures rest on the SRAMs' typical-only view and
+are estimates.
 
-**RTL freeze.** The RTL is frozen at commit ddd182e. Synthesis gives 44,990
-cells and 535,703 um2 of cells after the scan swap, beside 1,994,830 um2 of
-SRAM macros. At 46 % utilization and 1.6:1 that is a core of 2,967.0 x
-1,855.0 um; on the row and macro grid the floorplan takes a core of
-2,920.54 x 1,825.12 um in a die of 2,940.66 x 1,846.00 um. From here an RTL
-change needs a reason from a report, a review or a failing test, named in its
+**RTL freeze.** The RTL is frozen at commit ddd182e; since then only the
+assertion `step_outside_slot_gap` (design review S5) was added, which
+synthesis does not read. Synthesis of commit e5aa90c gives 46,846 cells and
+552,475 um2 of cells after the scan swap, beside 1,994,830 um2 of SRAM
+macros. At 46 % utilization and 1.6:1 the floorplan takes a core of
+2,976.66 x 1,860.48 um in a die of 2,996.78 x 1,881.36 um. An RTL change
+needs a reason from a report, a review or a failing test, named in its
 commit.
 
 ## Targets and measured results
@@ -40,15 +41,15 @@ commit.
 | Coverage | 90 % lines and branches | 99.3 % lines, 98.1 % branches | a78d0ed | met |
 | Mutants caught, all modules | 26 of 30 | 28 (93.3 %) | 7162075, r009 | met |
 | Mutants caught, control logic | 14 of 20 | 18 (90 %) | 7162075, r009 | met |
-| Cells | about 40,000, ceiling 80,000 | 45,023 | 7162075, r009 | met |
-| Outline | 1.6:1 | 2,920.54 x 1,825.12 um core | 7162075, r009 | met |
-| Starting utilization | 46 % | 48.4 % after placement repair, 51.1 % at the end | 7162075, r009 | met |
+| Cells | about 40,000, ceiling 80,000 | 46,846 after synthesis | e5aa90c, r015 | met |
+| Outline, die area | 1.58 to 1.62, 5,545,000 to 5,657,000 um2 | 1.593, 5,638,050 um2 (r009: 5,428,458 um2) | 49cbcbb, r015 | met at placement |
+| Starting utilization | 46 % | 46.00 % (r009: 47.47 %) | 49cbcbb, r015 | met |
 | Global-route overflow | 0 | 0 | 7162075, r009 | met |
 | Router violations, antennas | 0 | 0, 0 | 7162075, r009 | met |
-| Setup in both modes at ss and ff (E1) | 0 | -0.488 ns, func ss, one carry path in the tracker | 7162075, r009 | open |
+| Setup in both modes at ss and ff (E1) | 0 | -0.488 ns, func ss, one carry path in the tracker; +0.03 ns at global route after the adder fix | 7162075, r009; 49cbcbb, r015 | open |
 | Hold in both modes at ss and ff (E1) | 0 | +0.082 ns | 7162075, r009 | met |
 | core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.554-3.824 ns, 1.270 ns (ff 0.996-1.471 ns, 0.475 ns) | 7162075, r009 | open |
-| core_clk tree of commit f9dd361 at ss, not yet routed | 3.5 ns, 0.6 ns | 2.704-3.297 ns, 0.593 ns with global-route estimates (r009's tree: 1.060 ns) | f9dd361, r010 | open |
+| core_clk tree of commit 91f2875 at ss, not yet routed | 3.5 ns, 0.6 ns | 2.824-3.291 ns, 0.468 ns with global-route estimates (r009's tree: 1.060 ns) | 91f2875, r014 | open |
 | Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 2.01 ns, at most 0.39 ns | 7162075, r009 | met |
 | pclk insertion at ss | 4.0 ns | 1.19 ns | 7162075, r009 | met |
 | Port-register skew, core_clk at ss | 0.5 ns | 0.642 ns on 6 of 60 registers | 7162075, r009 | open |
@@ -64,8 +65,8 @@ commit.
 
 Run r009 ran synthesis to placement at commit 717cc71, the route stage at
 commit 128a063 and the later stages at commit 7162075, which share their
-inputs; the views check and pending list came from commits b8ee528 and
-08e3f33. `runs/r009_eco_and_full_signoff.rst` says what ran and what did not.
+inputs. `runs/r009_eco_and_full_signoff.rst` says what ran and what did not,
+and `runs/runs.rst` lists every run.
 
 ## Running
 
@@ -84,8 +85,13 @@ two cores.
 `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish`,
 `gds`, `views`) and then runs the sign-off command and the project's own
 checks on the final layout: `gray-bus` and `clock-report` with the sign-off
-parasitics, `check-floorplan`, `scan-sim` and `four-state`. It takes about
-four hours on eight cores. `make scan-capture` runs the scan capture
+parasitics, `check-floorplan`, `scan-sim`, `four-state` and `views-check`,
+which times the hand-off timing models against the flat layout and routes to
+the abstract as a macro. It takes about four hours on eight cores.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the run's figures.
+`make sync-delay-sweep` runs the testbench with a random capture delay at
+every synchronizer (about 6 minutes), and `make pin-table` writes the pin
+tables of the integration notes from the final database. `make scan-capture` runs the scan capture
 simulation of each clock domain on the final layout, which takes about
 1.5 hours and is not part of `make signoff`. `make picture` draws the layout
 picture from the final database.
