@@ -9,7 +9,7 @@ PRB, transformed by a 128-point FFT, tracked, equalized and scored. Equalized
 points and EVM sums leave on a 32-bit AXI4-Stream, and configuration uses
 APB3. The block holds about 45,000 cells and eight SRAM macros.
 
-![Routed layout of run r009: macros blue, cells coloured by unit](doc/images/layout.png)
+![Layout of run r015 after global route, from commit 49cbcbb: SRAM macros blue, cells coloured by unit, pin groups on the south and west edges](doc/images/layout.png)
 
 **Status: not signed off.** The last full run, r009, took a clean clone
 through every stage to a routed, filled and streamed layout and gave SIGNOFF
