@@ -106,7 +106,8 @@ proc report_clock_stages {clock corner file} {
   set stage_order {trunk "level 1" "level 2" "level 3" "level 4" tap delay leaf gate "SRAM buffer" other}
 
   # Walk the tree from the port, cell by cell, following the edge that
-  # reaches the sinks rising through any inverting stage
+  # reaches the sinks rising through any inverting stage. Antenna diodes on
+  # the routed tree load it but are no stage.
   set nets [list [list $port_net port rise]]
   set sinks {}
   set cells {}
@@ -122,6 +123,9 @@ proc report_clock_stages {clock corner file} {
       if {[$master isBlock] || ([$master isSequential] && !$is_gate) ||
           ($is_gate && [[$iterm getMTerm] getName] ne "CLK")} {
         lappend sinks [list $iterm [pin_arrival $iterm] $driver]
+        continue
+      }
+      if {$output eq "NULL" && [string match *__diode* [$master getName]]} {
         continue
       }
       if {$output eq "NULL"} {
