@@ -194,3 +194,15 @@ layout, against which the record check holds every later full run.
      - n/a
      - 46.0 % of 5.54 mm2 at the start
      - ``r015_outline_adders_and_buffers.rst``
+   * - r016 signoff
+     - 91f2875
+     - one uninterrupted ``make signoff`` from a clean clone, with the ECO,
+       views, views-check and ``make scan-capture``
+     - 46,877
+     - +0.137
+     - 0
+     - +0.100
+     - 0
+     - router 0, deck 0
+     - 46.0 % of 5.54 mm2 at the start
+     - ``r016_final_run.rst``

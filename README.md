@@ -9,18 +9,21 @@ PRB, transformed by a 128-point FFT, tracked, equalized and scored. Equalized
 points and EVM sums leave on a 32-bit AXI4-Stream, and configuration uses
 APB3. The block holds about 45,000 cells and eight SRAM macros.
 
-![Layout of run r015 after global route, from commit 49cbcbb: SRAM macros blue, cells coloured by unit, pin groups on the south and west edges](doc/images/layout.png)
+![Routed layout of run r016, commit 91f2875: SRAM macros blue, cells coloured by unit, pin groups on the south and west edges](doc/images/layout.png)
 
-**Status: not signed off.** The last full run, r009, took a clean clone
-through every stage to a routed, filled and streamed layout and gave SIGNOFF
-FAIL with setup, the core clock tree and some electrical items open. Since
-then the core keeps the size of 46 % starting utilization, synthesis no
-longer turns prefix adders into ripple carries, every SRAM read-data pin has
-a buffer at the pin, and the core tree delays its early leaves. These were
-judged through global route (runs r014 and r015). Run r016, one uninterrupted
-`make signoff` of commit 91f2875, is in progress. Every open item stands in
-`signoff/pending`. Timing figures rest on the SRAMs' typical-only view and
-are estimates.
+**Status: not signed off.** Run r016, one uninterrupted `make signoff` of
+commit 91f2875 from a clean clone, gave SIGNOFF FAIL with 26 checks passed.
+Setup and hold are met in both modes at every corner (+0.137 ns, +0.100 ns),
+and slack failed only because `signoff/pending` still listed it. Open: the
+core clock tree at ss (3.553 ns insertion, 0.793 ns skew against 3.5 and
+0.6 ns), clock-pin slew at tt on 6 pins (156.25 ps against 150 ps), and
+slew and capacitance on lane buffer entries (71 and 17 pins). Every open item
+stands in `signoff/pending`, and `runs/r016_final_run.rst` records the run.
+Timing figures rest on the SRAMs' typical-only view and are estimates.
+
+**Release 1.0, not signed off.** Version 1.0 is commit 91f2875 with the
+records of run r016. It is not signed off, because of the three open items
+above.
 
 **RTL freeze.** The RTL is frozen at commit ddd182e; since then only the
 assertion `step_outside_slot_gap` (design review S5) was added, which
@@ -35,38 +38,34 @@ commit.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 9 of 9 runs pass, RTL and both netlists | 7162075, r009 | met |
-| Branch-symbol period | 1,372 cycles | 1,371 | 7162075, r009 | met |
-| Deskew latency | 8 cycles | 7 measured, 8 worst case by analysis | 7162075, r009 | met |
-| Coverage | 90 % lines and branches | 99.3 % lines, 98.1 % branches | a78d0ed | met |
-| Mutants caught, all modules | 26 of 30 | 28 (93.3 %) | 7162075, r009 | met |
-| Mutants caught, control logic | 14 of 20 | 18 (90 %) | 7162075, r009 | met |
-| Cells | about 40,000, ceiling 80,000 | 46,846 after synthesis | e5aa90c, r015 | met |
-| Outline, die area | 1.58 to 1.62, 5,545,000 to 5,657,000 um2 | 1.593, 5,638,050 um2 (r009: 5,428,458 um2) | 49cbcbb, r015 | met at placement |
-| Starting utilization | 46 % | 46.00 % (r009: 47.47 %) | 49cbcbb, r015 | met |
-| Global-route overflow | 0 | 0 | 7162075, r009 | met |
-| Router violations, antennas | 0 | 0, 0 | 7162075, r009 | met |
-| Setup in both modes at ss and ff (E1) | 0 | -0.488 ns, func ss, one carry path in the tracker; +0.03 ns at global route after the adder fix | 7162075, r009; 49cbcbb, r015 | open |
-| Hold in both modes at ss and ff (E1) | 0 | +0.082 ns | 7162075, r009 | met |
-| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.554-3.824 ns, 1.270 ns (ff 0.996-1.471 ns, 0.475 ns) | 7162075, r009 | open |
-| core_clk tree of commit 91f2875 at ss, not yet routed | 3.5 ns, 0.6 ns | 2.824-3.291 ns, 0.468 ns with global-route estimates (r009's tree: 1.060 ns) | 91f2875, r014 | open |
-| Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 2.01 ns, at most 0.39 ns | 7162075, r009 | met |
-| pclk insertion at ss | 4.0 ns | 1.19 ns | 7162075, r009 | met |
-| Port-register skew, core_clk at ss | 0.5 ns | 0.642 ns on 6 of 60 registers | 7162075, r009 | open |
-| Clock-pin slew at tt | 150 ps | 167.6 ps on 11 of 11,368 pins | 7162075, r009 | open |
-| Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 0.628 ns, 1.348 ns at ss; 0.245 ns, 0.481 ns at ff | 7162075, r009 | met |
-| Scan flush through 16 chains | every flop in order | 16 chains, 11,368 flops pass | 7162075, r009 | met |
-| Scan capture, one domain at a time | held domains unchanged, captures equal a zero-delay run | 18 of 18 checks; verdict failed on an SDF header line, mended, not rerun | bf6404d, r008 | open |
-| Four-state run, control outputs known after reset | none unknown | 1,588 checks, none unknown | 7162075, r009 | met |
-| Slew, capacitance, port buffers | none over | 37, 16, 0 | 7162075, r009 | open |
-| IR drop | 3 % | 0.267 % with 5 mW for each SRAM (estimate) | 7162075, r009 | met |
-| DRC, routing rules | 0 | 0 (run r007: 1,131 met3 minimum-area markers) | 7162075, r009 | met |
-| LVS | 0 | 11 of 11 items pass | 7162075, r009 | met |
+| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 9 of 9 runs pass, RTL and both netlists | 91f2875, r016 | met |
+| Same with a random capture delay at every synchronizer | every packet | 16 of 16 runs as expected | 0b9ac76, r011 | met |
+| Branch-symbol period | 1,372 cycles | 1,371 | 91f2875, r016 | met |
+| Deskew latency | 8 cycles | 7 measured, 8 with random capture delay | 91f2875, r016; r011 | met |
+| Coverage, mutants | sign-off bars | pass | 91f2875, r016 | met |
+| Cells | about 40,000, ceiling 80,000 | 46,877 | 91f2875, r016 | met |
+| Outline, die area | 1.58 to 1.62, 5,545,000 to 5,657,000 um2 | 1.593, 5,638,000 um2 | 91f2875, r016 | met |
+| Starting utilization | 46 % | 46.00 % | 91f2875, r016 | met |
+| Global-route overflow, router violations, antennas | 0 | 0, 0, 0 | 91f2875, r016 | met |
+| Setup in both modes at ss and ff (E1) | 0 | +0.137 ns | 91f2875, r016 | met |
+| Hold in both modes at ss and ff (E1) | 0 | +0.100 ns | 91f2875, r016 | met |
+| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.760-3.553 ns, 0.793 ns (ff 1.038-1.296 ns, 0.258 ns) | 91f2875, r016 | open |
+| Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 2.047 ns, at most 0.486 ns | 91f2875, r016 | met |
+| pclk insertion at ss | 4.0 ns | 1.197 ns | 91f2875, r016 | met |
+| Port-register skew | 0.5 ns | within | 91f2875, r016 | met |
+| Clock-pin slew at tt | 150 ps | 156.25 ps on 6 of 11,368 pins | 91f2875, r016 | open |
+| Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 8 buses within at both corners | 91f2875, r016 | met |
+| Scan flush through 16 chains | every flop in order | 16 chains, 11,368 flops pass | 91f2875, r016 | met |
+| Scan capture, one domain at a time | held domains unchanged, captures equal a zero-delay run | every domain at ss and ff pass | 91f2875, r016 | met |
+| Four-state run, control outputs known after reset | none unknown | 1,323 checks, none unknown | 91f2875, r016 | met |
+| Slew, capacitance at ss | none over | 71, 17 (lane buffer entries) | 91f2875, r016 | open |
+| IR drop, power | 3 % | pass; 129.8 mW at tt (estimates) | 91f2875, r016 | met |
+| DRC, LVS | 0 | pass, pass | 91f2875, r016 | met |
+| Hand-off views checked as a macro | every port timed, abstract routed | pass | 91f2875, r016 | met |
 
-Run r009 ran synthesis to placement at commit 717cc71, the route stage at
-commit 128a063 and the later stages at commit 7162075, which share their
-inputs. `runs/r009_eco_and_full_signoff.rst` says what ran and what did not,
-and `runs/runs.rst` lists every run.
+Run r016 made every figure above from one `make signoff` of commit 91f2875
+and a `make scan-capture` on the same build; `runs/runs.rst` lists every
+run.
 
 ## Running
 
