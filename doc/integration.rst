@@ -4,8 +4,8 @@ Integration notes
 ``molasse_evm`` is a flat hard block with eight SRAM macros, signal routing on
 met1 to met4 and its power grid on met4 and met5. These notes tell you what
 the chip around it must provide. A figure that comes from a run is marked
-with that run. Runs r008, r009 and r013 used the earlier floorplan, and
-their figures stand until the final run replaces them.
+with that run. The figures come from run r016, the full run of the
+released layout.
 
 Pins
 ----
@@ -34,8 +34,8 @@ analysis fed the supplies there and nowhere else, so its figures hold only
 when every strap is fed at both ends. Met5 between the straps is free for
 your routing, and li1 to met4 are blocked over the whole block.
 
-The sustained workload of the testbench draws 125.7 mW at tt (run r009),
-about 70 mA from the 1.8 V supply. The analysis counts 5 mW for each SRAM
+The sustained workload of the testbench draws 129.8 mW at tt (run r016),
+about 72 mA from the 1.8 V supply. The analysis counts 5 mW for each SRAM
 macro, as the specification sets, so this figure and the IR drop below are
 estimates.
 
@@ -46,10 +46,10 @@ strap ends held at 1.8 V, and the rest of the 54 mV is left to your grid.
 
 ======== ======================= =================================
 Rail     Block, strap ends to    Left to the chip grid, supply to
-         cells (run r009)        strap ends (run r009)
+         cells (run r016)        strap ends (run r016)
 ======== ======================= =================================
-``VDD``  4.75 mV (0.264 %)       49.25 mV (2.736 %)
-``VSS``  4.81 mV (0.267 %)       49.19 mV (2.733 %)
+``VDD``  4.90 mV (0.272 %)       49.10 mV (2.728 %)
+``VSS``  4.80 mV (0.267 %)       49.20 mV (2.733 %)
 ======== ======================= =================================
 
 Clocks
@@ -69,24 +69,24 @@ timing models state them (``min_clock_tree_path`` and
 the specification's, at ss.
 
 ========== ======== ====================== ====================== ======================
-\          \        Run r009, shortest to longest (mean), in ns
+\          \        Run r016, shortest to longest (mean), in ns
 ---------- -------- --------------------------------------------------------------------
 Clock      Cap (ns) ss                     tt                     ff
 ========== ======== ====================== ====================== ======================
-core_clk   3.5      2.197 to 3.404 (2.916) 1.274 to 1.955 (1.683) 0.858 to 1.307 (1.129)
-lck0       3.0      1.332 to 1.670 (1.501) 0.733 to 0.926 (0.833) 0.488 to 0.614 (0.554)
-lck1       3.0      1.409 to 1.665 (1.517) 0.769 to 0.913 (0.835) 0.511 to 0.614 (0.555)
-lck2       3.0      1.187 to 1.511 (1.372) 0.678 to 0.841 (0.762) 0.452 to 0.553 (0.503)
-lck3       3.0      1.276 to 1.647 (1.468) 0.705 to 0.912 (0.813) 0.473 to 0.604 (0.541)
-pclk       4.0      0.862 to 0.907 (0.885) 0.488 to 0.517 (0.502) 0.332 to 0.352 (0.342)
+core_clk   3.5      2.400 to 3.153 (2.850) 1.358 to 1.758 (1.602) 0.902 to 1.146 (1.052)
+lck0       3.0      1.339 to 1.719 (1.540) 0.736 to 0.951 (0.852) 0.493 to 0.629 (0.566)
+lck1       3.0      1.296 to 1.682 (1.447) 0.711 to 0.935 (0.802) 0.473 to 0.625 (0.533)
+lck2       3.0      1.248 to 1.710 (1.457) 0.691 to 0.972 (0.810) 0.462 to 0.645 (0.537)
+lck3       3.0      1.326 to 1.640 (1.467) 0.727 to 0.906 (0.810) 0.486 to 0.602 (0.540)
+pclk       4.0      0.854 to 0.918 (0.877) 0.484 to 0.524 (0.498) 0.329 to 0.357 (0.339)
 ========== ======== ====================== ====================== ======================
 
-The figures of run r009 were read from the timing models that run r013 wrote
-from its layout, and the final run's figures replace them. The caps
-themselves are judged by the block's own clock report, which adds the 5 %
-late derate and a ``buf_4`` at each clock pin. On run r009's layout that
-report gave ``core_clk`` 2.554 to 3.824 ns at ss, over its cap, and the lane
-clocks at most 2.011 ns.
+These figures were read from the timing models that ``make views`` wrote
+from the layout of run r016. The caps themselves are judged by the block's
+own clock report, which adds the 5 % late derate and a ``buf_4`` at each
+clock pin. On the same layout that report gave ``core_clk`` 2.760 to
+3.553 ns at ss, over its 3.5 ns cap by 0.053 ns, and the lane clocks at most
+2.047 ns.
 
 The lane inputs are timed against the lane clock at the block's pin, with an
 input delay of 29.3 ns at most and 4.0 ns at least. The 4.0 ns is the
@@ -104,7 +104,7 @@ Your interface registers on ``core_clk`` and ``pclk`` meet these budgets when
 your tree clocks them that much after the block's clock pin, which is what a
 tree does when it balances the pin by the model's own insertion delay. If
 your tree treats the block's clock pin as an ordinary sink, the block's
-registers switch about 2.9 ns after yours on ``core_clk`` at ss (run r009).
+registers switch about 2.85 ns after yours on ``core_clk`` at ss (run r016).
 Your registers that capture the stream then lose that time from the
 13.02 ns cycle, and the block's stream inputs need that much more hold.
 
@@ -196,8 +196,9 @@ checks are not applied, because Icarus does not support them. On the layout
 of run r008 all 18 checks passed, and a capture with all six clock ports
 pulsed together failed at ff in six first synchronizer stages of the lane
 buffers, which is the race described above. That run's verdict failed on a
-header line of the ff delay file, which has been mended since. The
-simulation has not yet been run on the final layout.
+header line of the ff delay file, which has been mended since. On the
+layout of run r016 every domain, captured alone at ss and ff, passed. The
+simultaneous capture was not run again on that layout.
 
 Views and constraints
 ---------------------
