@@ -154,7 +154,7 @@ finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(VIEW_FILES)
 
-$(eval $(call stamp,eco,$(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl flow/timing_report.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
+$(eval $(call stamp,eco,$(BUILD)/7_route.odb flow/eco.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/extract.tcl flow/timing_report.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
 $(eval $(call stamp,finish,$(BUILD)/8_eco.odb flow/finish.tcl $(COMMON)))
 $(eval $(call stamp,gds,$(BUILD)/final.def flow/gds.py $(PLATFORM)/sky130hd.lyt $(STREAM_LEF) $(STREAM_GDS)))
 $(eval $(call stamp,views,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/corner_view.tcl $(COMMON) $(SDC) constraints/shift.sdc \

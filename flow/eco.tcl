@@ -2,6 +2,8 @@
 
 source flow/config.tcl
 source flow/common.tcl
+source flow/clock_tree.tcl
+source flow/clock_balance.tcl
 
 # Read the constraints as after the tree, so that the port budgets count
 # from the registers' mean clock arrival
@@ -33,6 +35,74 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Size up the driver of every net that still breaks the slew or capacitance
+# limit. The resizer prices a net by its Steiner tree, which in run r016 read
+# 66 fF on a lane buffer entry's output where extraction read 166 fF, so it
+# left such nets as they were.
+proc size_up_violators {} {
+  set db [ord::get_db]
+  for {set round 1} {$round <= 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text \n] {
+      if {![string match *VIOLATED* $line]} continue
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+        error "eco: cannot read the violation line '$line'"
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set larger 0
+    set buffered 0
+    foreach name [dict keys $drivers] {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+      if {[$inst isDoNotTouch] || ![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> stem size]} continue
+      set done 0
+      foreach next {2 4 8 12 16} {
+        set master [$db findMaster $stem$next]
+        if {$next > $size && $master ne "NULL"} {
+          $inst swapMaster $master
+          incr larger
+          set done 1
+          break
+        }
+      }
+      if {$done} continue
+
+      # Buffer the net beside a driver that has no larger size. The buffer
+      # is made in the database, since insert_buffer stops on the extracted
+      # parasitics (EST-0104).
+      set block [ord::get_db_block]
+      set output [$inst findITerm [get_property [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0] lib_pin_name]]
+      set net [$output getNet]
+      set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_8] eco_slew_buffer_[incr ::eco_slew_buffers]]
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      set buffer_net [odb::dbNet_create $block eco_slew_net_$::eco_slew_buffers]
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal]} {
+          $load disconnect
+          $load connect $buffer_net
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffer_net
+      foreach changed [list $net $buffer_net] {
+        est::estimate_parasitic_net [sta::find_net [$changed getName]]
+      }
+      incr buffered
+    }
+    puts "eco: round $round, [dict size $drivers] drivers on nets over the slew or capacitance limit, $larger sized up, $buffered buffered"
+    if {!$larger && !$buffered} break
+  }
+}
+set eco_slew_buffers 0
+
 # Note each cell's master and each net's pins, to find the changed cells
 # and nets afterwards
 proc net_pins {net} {
@@ -50,13 +120,35 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
+# Balance the core tree by its extracted arrivals: size the leaves for
+# slew, delay the leaves that come early and split the taps whose registers
+# come late. The window keeps 0.05 ns under the specification's 3.5 ns
+# insertion limit and 0.1 ns under its 0.6 ns skew limit. One pass of
+# splits only: a second pass in run r016's database loaded the level-2 nets
+# with more tap inputs, and the latest register came later, not earlier.
+set ::clock_dbu [$block getDbUnitsPerMicron]
+set ::clock_buffers 0
+set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_leaf_slew 0.19
+set clock_balance_window {2.95 3.45}
+set clock_balance_stages 3
+report_clock_window core_clk
+foreach clock {core_clk lck0 lck1 lck2 lck3 pclk} {
+  size_clock_leaves $clock
+}
+delay_early_sinks core_clk {*}$clock_balance_window {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+split_late_buffers core_clk {^core_clk_h\d+_\d+_\d+$} [lindex $clock_balance_window 1]
+report_clock_window core_clk
+
 # Repair slew and capacitance that the routed wires break, then the remaining
 # setup and hold misses, then what the timing repair broke again
 set hold_margin 0.05
 repair_design_around_pin_drivers
+size_up_violators
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 repair_design_around_pin_drivers
+size_up_violators
 
 # Hold every unchanged cell in place, so that only new and resized cells
 # move. A resized cell must move too, or it overlaps its neighbours.
