@@ -508,6 +508,16 @@ the slew limit. Instead the flow times the built tree at ss with placement
 estimates and puts a ``clkbuf_2`` ahead of every leaf or gate copy that
 arrives early.
 
+Routing moves the arrivals again, so the ECO balances the routed tree with
+its extracted parasitics at ss. It sizes the leaves of every tree for slew,
+puts up to three ``clkbuf_1`` or ``clkbuf_2`` ahead of each leaf or gate
+copy whose registers arrive before 2.95 ns, as long as none of them then
+arrives after 3.45 ns, and gives each tap buffer whose registers arrive after
+3.45 ns a second ``clkbuf_16`` beside it that takes half of its loads. That
+window keeps 0.05 ns within the insertion limit and 0.1 ns within the skew
+limit. Each tap is split once only, because every split adds an input to a
+level-2 net and so delays the other taps on it.
+
 Full scan uses 16 chains, each within one clock domain: 11 on ``core_clk``,
 one on each lane clock and one on ``pclk``. The flow stitches them by location
 after placement. No chain ends on a synchronizer's first stage. Registers that

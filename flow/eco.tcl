@@ -18,10 +18,13 @@ set_propagated_clock [all_clocks]
 # changes by their Steiner trees. The global routes kept in the database
 # miss the antenna diodes of the route stage, and building a net from them
 # stops the resizer (RSZ-0074). Every other net keeps its extracted values.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
+proc read_route_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
+  }
 }
+read_route_parasitics
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -140,11 +143,18 @@ delay_early_sinks core_clk {*}$clock_balance_window {sky130_fd_sc_hd__clkbuf_1 s
 split_late_buffers core_clk {^core_clk_h\d+_\d+_\d+$} [lindex $clock_balance_window 1]
 report_clock_window core_clk
 
+# Estimate and read the parasitics again, because the resizer stops on a net
+# made in the database after the SPEF was read (EST-0104). The new nets keep
+# their placement estimates, and the SPEF describes the changed ones as they
+# were routed.
+read_route_parasitics
+
 # Repair slew and capacitance that the routed wires break, then the remaining
 # setup and hold misses, then what the timing repair broke again
 set hold_margin 0.05
 repair_design_around_pin_drivers
 size_up_violators
+read_route_parasitics
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 repair_design_around_pin_drivers
