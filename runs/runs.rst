@@ -6,7 +6,7 @@ Every run that decided something, newest last. Slack figures are at ss
 macros have a typical view only, so every timing figure is an estimate.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/molasse_evm.toml --record``) and holds the figures of run r009's
+signoff/molasse_evm.toml --record``) and holds the figures of run r016's
 layout, against which the record check holds every later full run.
 
 .. list-table::
@@ -182,6 +182,19 @@ layout, against which the record check holds every later full run.
      - n/a
      - same layout as r009
      - ``r013_handoff_views.rst``
+   * - r014 clock
+     - 91f2875
+     - cts and global route from run r010's placement, to tabulate the core
+       tree's stages and try leaf sizing, early-leaf delays and a
+       double-width rule
+     - 45,023
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - same placement as r010
+     - ``r014_clock_tree_stages.rst``
    * - r015 groute
      - 49cbcbb
      - synthesis to global route with the 46 % outline, adders without
@@ -206,3 +219,40 @@ layout, against which the record check holds every later full run.
      - router 0, deck 0
      - 46.0 % of 5.54 mm2 at the start
      - ``r016_final_run.rst``
+   * - r017 signoff
+     - 93209f2
+     - ``make signoff`` from a clean clone, stopped by hand in detailed
+       route, because the ECO of that commit stops with EST-0104 (run r019)
+     - 46,877
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 46.0 % of 5.54 mm2 at the start
+     - none, this row
+   * - r018 signoff
+     - a439381
+     - one uninterrupted ``make signoff`` from a clean clone, started at
+       16:44 on cores 0 to 7; not finished when these records were written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none yet
+   * - r019 ECO
+     - a439381
+     - the ECO with the routed clock balance and the electrical size-up, on
+       run r016's routed database, then finish and the sign-off timing
+       groups
+     - 46,877
+     - +0.162
+     - 0
+     - +0.101
+     - 0
+     - router 0
+     - same layout as r016 before the ECO
+     - ``r019_routed_clock_balance.rst``

@@ -21,6 +21,14 @@ slew and capacitance on lane buffer entries (71 and 17 pins). Every open item
 stands in `signoff/pending`, and `runs/r016_final_run.rst` records the run.
 Timing figures rest on the SRAMs' typical-only view and are estimates.
 
+Since run r016 the ECO balances the routed core tree and sizes up the
+drivers that the resizer leaves over the slew and capacitance limits. Run
+r019 tried it on r016's routed database (not a full run): the sign-off
+command then passed clocks (135.19 ps at tt) and electrical (no pin over),
+with setup +0.162 ns and hold +0.101 ns, and the core tree came to
+2.929-3.544 ns with 0.615 ns of skew, still over both limits. Run r018, the
+full `make signoff` of that commit, had not finished when this was written.
+
 **Release 1.0, not signed off.** Version 1.0 is commit 91f2875 with the
 records of run r016. It is not signed off, because of the three open items
 above.
