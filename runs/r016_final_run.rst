@@ -71,3 +71,36 @@ The project's clock report failed twice: on core_clk at ss, and because its
 stage table stopped at an antenna diode on a routed clock net, which commit
 681e903 mends. The stage table above was made with the mended script on this
 run's database and SPEF, outside ``make signoff``.
+
+Hand-off views
+--------------
+
+``make views-check`` in this run timed each mode's model against the flat
+layout and routed the abstract as a macro. Every session passed
+(``handoff_timing: PASS`` for ``func`` at ss, tt and ff and ``shift`` at ss
+and ff, and ``abstract_check: 298 of 298 nets routed, 0 violations``). The
+figures of ``func`` at ss, slack in ns, with the difference in percent of
+the group's clock period::
+
+    group     check     model      flat      diff %period  port
+    lane0     setup    34.082    33.964     0.118     0.2  lane0_iq[8]
+    lane0     hold      2.897     2.690     0.207     0.3  lane0_iq[28]
+    axis_in   setup     2.242     1.624     0.618     4.7  axis_tready
+    axis_in   hold      1.871     1.664     0.207     1.6  axis_tready
+    axis_out  setup     4.429     4.461    -0.032     0.2  axis_tdata[14]
+    axis_out  hold      0.942     0.821     0.121     0.9  axis_tdata[21]
+    apb_in    setup     7.085     6.632     0.453     2.3  apb_psel
+    apb_in    hold      0.524     0.577    -0.053     0.3  apb_pwdata[24]
+    apb_out   setup     9.881     9.912    -0.031     0.2  apb_pready
+    apb_out   hold      1.017     0.869     0.148     0.7  apb_prdata[27]
+    scan_in   setup     5.626     5.036     0.590     4.5  scan_in[10]
+    scan_in   hold      0.598     0.502     0.096     0.7  scan_in[15]
+    scan_out  setup     2.865     2.750     0.115     0.9  scan_out[8]
+    scan_out  hold      1.614     1.434     0.180     1.4  scan_out[15]
+
+The three differences above 2 % are input setup at ``axis_tready``, the APB
+inputs and the scan inputs, where the model is optimistic, as run r013
+found on r009's layout and split into the driving cell of the flat
+constraints, the registers' arrival next to the mean, and the model's
+scalar setup arc. At ff and in ``shift`` no difference was reported above
+2 %. The flat figures are the ones that bind.
