@@ -257,10 +257,10 @@ have none either, because each mode holds them constant.
 
 The models have no combinational arc, and every port path starts or ends at
 a register. Their slack agrees with the flat layout's within 2 % of the
-clock period everywhere but in input setup. At ss they give up to 0.58 ns
-more setup slack at ``axis_tready`` and the scan inputs than the flat
-sign-off does without its port driver (run r013, on run r009's layout), so
-keep that much setup margin at those inputs.
+clock period everywhere but in input setup. At ss they give up to 0.62 ns
+more setup slack at ``axis_tready``, 0.59 ns at the scan inputs and 0.45 ns
+at the APB inputs than the flat layout (run r016), so keep that much setup
+margin at those inputs.
 
 ``make views-check`` checks the views as you will use them. It times each
 mode's model at ss and ff with its hand-off constraints in a wrapper that
