@@ -130,6 +130,24 @@ upper levels, where the south quadrants' buffers drive up to eight inputs
 and the north ones one or two. A fix belongs in the tree stage and needs a
 new full run.
 
+Four inputs a level buffer (run r020)
+-------------------------------------
+
+To take load off the south quadrants' level-2 buffers, run r020 built the
+tree of commit f1630bf again from r016's placement with
+``clock_level_fanout`` at 4 instead of 8, on cores 8 to 11. The tree
+stage's own estimate of the mean arrival moved the wrong way::
+
+    r016:  clock_tree: core_clk mean arrival 3.249 ns, 46 of 1940 leaves and gates delayed
+    r020:  clock_tree: core_clk mean arrival 3.545 ns, 60 of 1940 leaves and gates delayed
+
+Every parallel buffer adds a ``clkbuf_16`` input to the level-1 net above
+it, whose wire of 1.3 to 1.45 mm already makes those buffers the slowest
+stage, so the whole tree came 0.3 ns later. The run was stopped before
+global routing and the change dropped. Load on the upper levels has to come
+off their wires (a repeater halfway along a level-1 branch, or a lower-
+resistance rule there) rather than be spread over more buffers.
+
 Open and unchecked
 ------------------
 

@@ -256,3 +256,15 @@ layout, against which the record check holds every later full run.
      - router 0
      - same layout as r016 before the ECO
      - ``r019_routed_clock_balance.rst``
+   * - r020 tree
+     - f1630bf
+     - tree stage from run r016's placement with four inputs a level
+       buffer; stopped after the tree stage, change dropped
+     - 46,877
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - same placement as r016
+     - ``r019_routed_clock_balance.rst``
