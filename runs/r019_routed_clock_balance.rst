@@ -134,7 +134,7 @@ Four inputs a level buffer (run r020)
 -------------------------------------
 
 To take load off the south quadrants' level-2 buffers, run r020 built the
-tree of commit f1630bf again from r016's placement with
+tree of commit a439381 again from r016's placement with
 ``clock_level_fanout`` at 4 instead of 8, on cores 8 to 11. The tree
 stage's own estimate of the mean arrival moved the wrong way::
 

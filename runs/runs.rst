@@ -257,7 +257,7 @@ layout, against which the record check holds every later full run.
      - same layout as r016 before the ECO
      - ``r019_routed_clock_balance.rst``
    * - r020 tree
-     - f1630bf
+     - a439381
      - tree stage from run r016's placement with four inputs a level
        buffer; stopped after the tree stage, change dropped
      - 46,877
