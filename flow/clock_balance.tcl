@@ -44,13 +44,16 @@ proc balance_range {sinks} {
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
-# Estimate the wires of the nets that an edit made or changed. Every other
-# net keeps its extracted parasitics.
+# Estimate the wires of the nets that an edit made or changed, and note
+# them, so that they can be estimated again after the SPEF is read again.
+# Every other net keeps its extracted parasitics.
 proc balance_estimate {nets} {
   foreach net $nets {
     est::estimate_parasitic_net [sta::find_net [$net getName]]
+    dict set ::edited_nets [$net getName] 1
   }
 }
+set edited_nets [dict create]
 
 # Put a delay buffer ahead of a tree cell's input, or take it out again
 proc balance_delay_insert {name master inst input} {

@@ -23,6 +23,16 @@ proc read_route_parasitics {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
   }
+
+  # Estimate again the nets that the ECO edited, whose routed wires in the
+  # SPEF no longer fit their pins. Run r019 read a buffered net by its old
+  # wire and buffered it a second time.
+  foreach name [dict keys $::edited_nets] {
+    set net [sta::find_net $name]
+    if {$net ne "NULL" && $net ne ""} {
+      est::estimate_parasitic_net $net
+    }
+  }
 }
 read_route_parasitics
 report_worst_slack -max
@@ -95,9 +105,7 @@ proc size_up_violators {} {
       }
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $buffer_net
-      foreach changed [list $net $buffer_net] {
-        est::estimate_parasitic_net [sta::find_net [$changed getName]]
-      }
+      balance_estimate [list $net $buffer_net]
       incr buffered
     }
     puts "eco: round $round, [dict size $drivers] drivers on nets over the slew or capacitance limit, $larger sized up, $buffered buffered"
