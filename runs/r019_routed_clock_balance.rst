@@ -155,8 +155,11 @@ Open and unchecked
   After the SPEF is read again, a net that the first size-up buffered is
   described by its routed wire with every load, so the second size-up finds
   the same driver over the limit and buffers it again. Those two register
-  inputs get about one buffer delay more than they need. Estimating the
-  changed nets after the second read was not tried.
+  inputs get about one buffer delay more than they need. Commit dd76a24
+  estimates the nets that the ECO edited again after each read. In a single
+  session on r016's final database the second size-up then found no driver
+  over the limit, and the setup and hold repairs ran after it. Run r018
+  started before that change and has the double buffers.
 - The worst capacitance is 102.4 fF against 102.5 fF on a lane buffer entry
   output, so a full run routed on eight threads can still miss there.
 - This layout was not streamed or checked for DRC, LVS or IR drop, and the
