@@ -233,16 +233,17 @@ layout, against which the record check holds every later full run.
      - none, this row
    * - r018 signoff
      - a439381
-     - one uninterrupted ``make signoff`` from a clean clone, started at
-       16:44 on cores 0 to 7; not finished when these records were written
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - none yet
+     - ``make signoff`` from a clean clone through the ECO, GDS and views,
+       stopped in the sign-off command; its parasitics, slack, clocks and
+       electrical groups run apart
+     - 46,877
+     - +0.162
+     - 0
+     - +0.101
+     - 0
+     - router 0
+     - 46.0 % of 5.54 mm2 at the start
+     - ``r018_full_run_to_views.rst``
    * - r019 ECO
      - a439381
      - the ECO with the routed clock balance and the electrical size-up, on

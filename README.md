@@ -23,11 +23,13 @@ Timing figures rest on the SRAMs' typical-only view and are estimates.
 
 Since run r016 the ECO balances the routed core tree and sizes up the
 drivers that the resizer leaves over the slew and capacitance limits. Run
-r019 tried it on r016's routed database (not a full run): the sign-off
-command then passed clocks (135.19 ps at tt) and electrical (no pin over),
-with setup +0.162 ns and hold +0.101 ns, and the core tree came to
-2.929-3.544 ns with 0.615 ns of skew, still over both limits. Run r018, the
-full `make signoff` of that commit, had not finished when this was written.
+r018, a `make signoff` of commit a439381 from a clean clone, reached the GDS
+and the views and was stopped in the sign-off command. On its final
+database the sign-off command's parasitics, slack, clocks and electrical
+groups pass (setup +0.162 ns, hold +0.101 ns, 135.19 ps at tt, no slew or
+capacitance miss), so those two rows are gone from `signoff/pending`. The
+core tree came to 2.933-3.549 ns with 0.617 ns of skew, still over both
+limits, and stays listed after five attempts (`runs/r019_routed_clock_balance.rst`).
 
 **Release 1.0, not signed off.** Version 1.0 is commit 91f2875 with the
 records of run r016. It is not signed off, because of the three open items
