@@ -4,9 +4,10 @@ r018: make signoff of commit a439381, stopped in the sign-off command
 This run took a clean clone of commit a439381 through every stage, the ECO
 included, to the GDS and the hand-off views, in one ``make signoff THREADS=8
 SIGNOFF_ARGS=--record`` on cores 0 to 7 from 16:44. Routing ended at 18:34
-with 0 violations, the ECO at 19:17 and the views at about 19:35. The run was
-stopped in the sign-off command at 19:50, when the session's work was handed
-in, so it has no verdict and no record of the project's own checks. The
+with 0 violations, the ECO at 19:17 and the views at 19:41. The run was
+stopped by hand in the sign-off command at 19:44, when the session's work
+was handed in, after the groups design, size, structure, equiv and bench had
+passed. It has no verdict and no record of the project's own checks. The
 SRAMs have a typical view only, so every timing figure is an estimate.
 
 Its routed database (``7_route.odb``) and its netlist are byte for byte

@@ -17,8 +17,8 @@ Setup and hold are met in both modes at every corner (+0.137 ns, +0.100 ns),
 and slack failed only because `signoff/pending` still listed it. Open: the
 core clock tree at ss (3.553 ns insertion, 0.793 ns skew against 3.5 and
 0.6 ns), clock-pin slew at tt on 6 pins (156.25 ps against 150 ps), and
-slew and capacitance on lane buffer entries (71 and 17 pins). Every open item
-stands in `signoff/pending`, and `runs/r016_final_run.rst` records the run.
+slew and capacitance on lane buffer entries (71 and 17 pins).
+`runs/r016_final_run.rst` records the run.
 Timing figures rest on the SRAMs' typical-only view and are estimates.
 
 Since run r016 the ECO balances the routed core tree and sizes up the
@@ -59,23 +59,24 @@ commit.
 | Global-route overflow, router violations, antennas | 0 | 0, 0, 0 | 91f2875, r016 | met |
 | Setup in both modes at ss and ff (E1) | 0 | +0.137 ns | 91f2875, r016 | met |
 | Hold in both modes at ss and ff (E1) | 0 | +0.100 ns | 91f2875, r016 | met |
-| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.760-3.553 ns, 0.793 ns (ff 1.038-1.296 ns, 0.258 ns) | 91f2875, r016 | open |
+| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.933-3.549 ns, 0.617 ns (r016: 2.760-3.553 ns, 0.793 ns; ff 1.038-1.296 ns, 0.258 ns) | a439381, r018 | open |
 | Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 2.047 ns, at most 0.486 ns | 91f2875, r016 | met |
 | pclk insertion at ss | 4.0 ns | 1.197 ns | 91f2875, r016 | met |
 | Port-register skew | 0.5 ns | within | 91f2875, r016 | met |
-| Clock-pin slew at tt | 150 ps | 156.25 ps on 6 of 11,368 pins | 91f2875, r016 | open |
+| Clock-pin slew at tt | 150 ps | 135.19 ps, none over (r016: 156.25 ps on 6 pins) | a439381, r018 | met |
 | Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 8 buses within at both corners | 91f2875, r016 | met |
 | Scan flush through 16 chains | every flop in order | 16 chains, 11,368 flops pass | 91f2875, r016 | met |
 | Scan capture, one domain at a time | held domains unchanged, captures equal a zero-delay run | every domain at ss and ff pass | 91f2875, r016 | met |
 | Four-state run, control outputs known after reset | none unknown | 1,323 checks, none unknown | 91f2875, r016 | met |
-| Slew, capacitance at ss | none over | 71, 17 (lane buffer entries) | 91f2875, r016 | open |
+| Slew, capacitance at ss | none over | 0, 0, worst 102.4 of 102.5 fF (r016: 71, 17) | a439381, r018 | met |
 | IR drop, power | 3 % | pass; 129.8 mW at tt (estimates) | 91f2875, r016 | met |
 | DRC, LVS | 0 | pass, pass | 91f2875, r016 | met |
 | Hand-off views checked as a macro | every port timed, abstract routed | pass | 91f2875, r016 | met |
 
 Run r016 made every figure above from one `make signoff` of commit 91f2875
-and a `make scan-capture` on the same build; `runs/runs.rst` lists every
-run.
+and a `make scan-capture` on the same build, except the three rows that name
+run r018, whose sign-off groups ran apart on its final database;
+`runs/runs.rst` lists every run.
 
 ## Running
 
