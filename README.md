@@ -32,7 +32,7 @@ core tree came to 2.933-3.549 ns with 0.617 ns of skew, still over both
 limits, and stays listed after five attempts (`runs/r019_routed_clock_balance.rst`).
 
 **Release 1.0, not signed off.** Version 1.0 is commit 91f2875 with the
-records of run r016. It is not signed off, because of the three open items
+records of run r016. It is not signed off, because of the open items
 above.
 
 **RTL freeze.** The RTL is frozen at commit ddd182e; since then only the
