@@ -464,8 +464,8 @@ tree nine buffers deep. At the slow corner a ``clkbuf_16`` costs about
 ================== ============================================================
 Level              ``core_clk``
 ================== ============================================================
-Root               ``clkbuf_16`` beside the pin, driving about 1.3 mm to the
-                   core centre
+Root               ``clkbuf_16`` beside the pin, driving about 1.6 mm to the
+                   first-level buffers on both sides of the middle row
 H-tree             two levels of ``clkbuf_16``, from the centre to 4 and then
                    16 nodes, at a quarter and an eighth of the core each way,
                    with parallel buffers so that none drives more than 8
@@ -483,6 +483,12 @@ Early leaves       a ``clkbuf_2`` ahead of each leaf or gate copy whose
 SRAM clock pins    two ``clkbuf_2`` of their own at each pin, which bring the
                    pin to the registers' arrival
 ================== ============================================================
+
+The core centre falls in a macro of the middle row. Each first-level buffer
+is placed on the side of that macro that faces its own branch, so that the
+four first-level branches are about 0.9 mm long each. With all of them on
+the north side, the south branches, which carry most of the loads, were
+0.35 mm longer than the north ones and switched 0.13 to 0.16 ns later.
 
 Every path from the pin to a register passes the root, two H-tree buffers, a
 tap group and a leaf or gate, so the stage count is the same everywhere. A

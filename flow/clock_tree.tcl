@@ -35,9 +35,10 @@ proc iterm_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Move a point out of every macro and its halo, to the nearest side, and
-# into the core
-proc outside_macros {x y} {
+# Move a point out of every macro and its halo, to the side nearest the
+# point or, where a second point is given, to the side nearest that one,
+# and into the core
+proc outside_macros {x y {toward {}}} {
   set block [ord::get_db_block]
   set halo [expr {round(($::macro_halo + 3.0) * $::clock_dbu)}]
   foreach inst [$block getInsts] {
@@ -50,6 +51,13 @@ proc outside_macros {x y} {
     if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
     set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
       [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+    if {[llength $toward]} {
+      lassign $toward to_x to_y
+      set moves [lmap move $moves {
+        lassign $move distance move_x move_y
+        list [expr {abs($move_x - $to_x) + abs($move_y - $to_y)}] $move_x $move_y
+      }]
+    }
     lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
   }
   set core [$block getCoreArea]
@@ -60,10 +68,11 @@ proc outside_macros {x y} {
 
 # Place a clock buffer at a point, driving a new net that reaches the given
 # input pins, and return its input pin
+set clock_toward {}
 proc clock_buffer {name master point loads} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  lassign [outside_macros {*}$point] x y
+  lassign [outside_macros {*}$point $::clock_toward] x y
   set cell [$inst getMaster]
   $inst setLocation [expr {$x - [$cell getWidth] / 2}] [expr {$y - [$cell getHeight] / 2}]
   $inst setPlacementStatus PLACED
@@ -190,11 +199,13 @@ proc h_tree_node {clock point step_x step_y depth path} {
         set items [lmap load $loads { list $load {*}[iterm_location $load] }]
         set parallel [expr {int(ceil(double([llength $items]) / $::clock_level_fanout))}]
         set index 0
+        set ::clock_toward [expr {$path eq "" ? $child_point : {}}]
         foreach group [bisect $items [expr {int(ceil(double([llength $items]) / $parallel))}]] {
           lappend inputs [clock_branch ${clock}_h$path${child}_s$index $::clock_level_cell $point $child_point \
             [lmap item $group { lindex $item 0 }]]
           incr index
         }
+        set ::clock_toward {}
       }
       incr child
     }
@@ -224,6 +235,7 @@ proc clock_tap {clock point path} {
 # tap buffers.
 proc build_clock_tree {clock depth} {
   set block [ord::get_db_block]
+  set ::clock_toward {}
   set ::clock_dbu [$block getDbUnitsPerMicron]
   set ::clock_buffers 0
   set ::clock_taps 0
@@ -318,11 +330,14 @@ proc build_clock_tree {clock depth} {
     dict lappend ::clock_tap_loads $best $item
   }
 
-  # Taps and the H-tree above them
+  # Taps and the H-tree above them. Where the core centre falls in a macro,
+  # each first-level buffer goes to the macro's side that faces its branch.
+  # With all of them on the nearest side, the branches to the far side were
+  # longer by the macro's height, and those carried most of the loads.
   set inputs [h_tree_node $clock $centre $step_x $step_y $depth ""]
   puts "clock_tree: $clock has $::clock_taps tap groups under [llength $taps] tap points"
 
-  # Root buffer beside the port, driving the centre of the tree
+  # Root buffer beside the port, driving the first level
   set die [$block getDieArea]
   set port_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
   set offset [expr {round($::root_buffer_height * $::clock_dbu)}]
