@@ -186,6 +186,12 @@ endmodule
 """
 
 
+# Compare flops without their drive strength, because the ECO sizes up a
+# scan flop that drives a long net after the chain files are written
+def cell_type(master):
+    return re.sub(r"_\d+$", "", master)
+
+
 def fail(message):
     print(f"scan_bench: FAIL  {message}")
     sys.exit(1)
@@ -246,7 +252,7 @@ def check_netlist(chains, instances, ports):
             seen[name] = index
             if name not in instances:
                 fail(f"chain {index}: {name} is not in the netlist")
-            if instances[name] != master:
+            if cell_type(instances[name]) != cell_type(master):
                 fail(f"chain {index}: {name} is {instances[name]} in the netlist, {master} in the chain file")
     scan_flops = [name for name, master in instances.items()
                   if re.match(r"sky130_fd_sc_hd__s?dfx|sky130_fd_sc_hd__s?df[rs]", master)]

@@ -24,6 +24,12 @@ CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+$")
 FLOP = re.compile(r"sky130_fd_sc_hd__s?df[xrs]")
 
 
+# Compare flops without their drive strength, because the ECO sizes up a
+# scan flop that drives a long net after the chain files are written
+def cell_type(master):
+    return re.sub(r"_\d+$", "", master)
+
+
 def fail(message):
     print(f"scan_capture_bench: FAIL  {message}")
     sys.exit(1)
@@ -177,7 +183,7 @@ def check_chains(chains, cells, drivers, inputs):
             seen[name] = index
             if name not in by_name:
                 fail(f"chain {index}: {name} is not in the netlist")
-            if by_name[name][0] != master:
+            if cell_type(by_name[name][0]) != cell_type(master):
                 fail(f"chain {index}: {name} is {by_name[name][0]} in the netlist, {master} in the chain file")
             clock_net = next((nets[0] for pin, nets in by_name[name][1] if pin == "CLK"), None)
             clock = trace_clock(clock_net, cells, drivers, inputs) if clock_net else None
