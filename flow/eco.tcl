@@ -51,13 +51,26 @@ foreach inst [$block getInsts] {
 # Size up the driver of every net that still breaks the slew or capacitance
 # limit. The resizer prices a net by its Steiner tree, which in run r016 read
 # 66 fF on a lane buffer entry's output where extraction read 166 fF, so it
-# left such nets as they were.
+# left such nets as they were. Slew is held 3 % under the SDC's limit here,
+# because the antenna diodes and reroutes that follow add load: run r021
+# ended with two nets at 1.51 ns that were within the limit here. Capacitance
+# has no such margin, since a design-wide limit would replace every pin's own.
+set sdc_file [open constraints/func.sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp {set_max_transition ([0-9.]+) \[current_design\]} $sdc_text -> max_transition]} {
+  error "eco: no set_max_transition in constraints/func.sdc"
+}
+set eco_slew_margin 0.03
+
 proc size_up_violators {} {
   set db [ord::get_db]
   for {set round 1} {$round <= 3} {incr round} {
+    set_max_transition [expr {$::max_transition * (1.0 - $::eco_slew_margin)}] [current_design]
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
     set text [sta::redirect_string_end]
+    set_max_transition $::max_transition [current_design]
     set drivers [dict create]
     foreach line [split $text \n] {
       if {![string match *VIOLATED* $line]} continue
