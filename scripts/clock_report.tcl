@@ -177,7 +177,14 @@ if {$corner eq "typical"} {
   set worst_slew 0.0
   set worst_pin ""
   foreach pin $all_sinks {
-    set slew [expr {1000 * max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+      puts "clock_report: FAIL  [get_full_name $pin] has no slew (rise '$rise', fall '$fall')"
+      incr failed
+      continue
+    }
+    set slew [expr {1000 * max($rise, $fall)}]
     if {$slew > $worst_slew} {
       set worst_slew $slew
       set worst_pin [get_full_name $pin]
