@@ -4,7 +4,7 @@ Integration notes
 ``molasse_evm`` is a flat hard block with eight SRAM macros, signal routing on
 met1 to met4 and its power grid on met4 and met5. These notes tell you what
 the chip around it must provide. A figure that comes from a run is marked
-with that run. The figures come from run r016, the full run of the
+with that run. The figures come from run r021, the full run of the
 released layout.
 
 Pins
@@ -34,7 +34,7 @@ analysis fed the supplies there and nowhere else, so its figures hold only
 when every strap is fed at both ends. Met5 between the straps is free for
 your routing, and li1 to met4 are blocked over the whole block.
 
-The sustained workload of the testbench draws 129.8 mW at tt (run r016),
+The sustained workload of the testbench draws 130.2 mW at tt (run r021),
 about 72 mA from the 1.8 V supply. The analysis counts 5 mW for each SRAM
 macro, as the specification sets, so this figure and the IR drop below are
 estimates.
@@ -46,10 +46,10 @@ strap ends held at 1.8 V, and the rest of the 54 mV is left to your grid.
 
 ======== ======================= =================================
 Rail     Block, strap ends to    Left to the chip grid, supply to
-         cells (run r016)        strap ends (run r016)
+         cells (run r021)        strap ends (run r021)
 ======== ======================= =================================
-``VDD``  4.90 mV (0.272 %)       49.10 mV (2.728 %)
-``VSS``  4.80 mV (0.267 %)       49.20 mV (2.733 %)
+``VDD``  4.91 mV (0.273 %)       49.09 mV (2.727 %)
+``VSS``  4.81 mV (0.267 %)       49.19 mV (2.733 %)
 ======== ======================= =================================
 
 Clocks
@@ -63,30 +63,31 @@ back-pressure. Their phase is free. ``pclk`` is asynchronous to all of them.
 
 Every register of the block is clocked the insertion delay of its tree after
 the rising edge at the clock pin. The table gives the shortest and the
-longest delay of each tree, with the mean in parentheses, as the functional
-timing models state them (``min_clock_tree_path`` and
-``max_clock_tree_path``). The shift models carry the same delays. The cap is
-the specification's, at ss.
+longest delay of each tree for the rising edge, as the functional timing
+models state them (``min_clock_tree_path`` and ``max_clock_tree_path``). The
+shift models carry the same delays. The cap is the specification's, at ss.
 
-========== ======== ====================== ====================== ======================
-\          \        Run r016, shortest to longest (mean), in ns
----------- -------- --------------------------------------------------------------------
-Clock      Cap (ns) ss                     tt                     ff
-========== ======== ====================== ====================== ======================
-core_clk   3.5      2.400 to 3.153 (2.850) 1.358 to 1.758 (1.602) 0.902 to 1.146 (1.052)
-lck0       3.0      1.339 to 1.719 (1.540) 0.736 to 0.951 (0.852) 0.493 to 0.629 (0.566)
-lck1       3.0      1.296 to 1.682 (1.447) 0.711 to 0.935 (0.802) 0.473 to 0.625 (0.533)
-lck2       3.0      1.248 to 1.710 (1.457) 0.691 to 0.972 (0.810) 0.462 to 0.645 (0.537)
-lck3       3.0      1.326 to 1.640 (1.467) 0.727 to 0.906 (0.810) 0.486 to 0.602 (0.540)
-pclk       4.0      0.854 to 0.918 (0.877) 0.484 to 0.524 (0.498) 0.329 to 0.357 (0.339)
-========== ======== ====================== ====================== ======================
+========== ======== ================ ================ ================
+\          \        Run r021, shortest to longest, in ns
+---------- -------- --------------------------------------------------
+Clock      Cap (ns) ss               tt               ff
+========== ======== ================ ================ ================
+core_clk   3.5      2.564 to 3.150   1.436 to 1.782   0.951 to 1.168
+lck0       3.0      1.340 to 1.713   0.737 to 0.946   0.494 to 0.625
+lck1       3.0      1.296 to 1.681   0.711 to 0.936   0.474 to 0.625
+lck2       3.0      1.249 to 1.710   0.691 to 0.972   0.462 to 0.645
+lck3       3.0      1.325 to 1.639   0.726 to 0.905   0.485 to 0.601
+pclk       4.0      0.865 to 0.900   0.491 to 0.514   0.334 to 0.350
+========== ======== ================ ================ ================
 
 These figures were read from the timing models that ``make views`` wrote
-from the layout of run r016. The caps themselves are judged by the block's
+from the layout of run r021. The caps themselves are judged by the block's
 own clock report, which adds the 5 % late derate and a ``buf_4`` at each
-clock pin. On the same layout that report gave ``core_clk`` 2.760 to
-3.553 ns at ss, over its 3.5 ns cap by 0.053 ns, and the lane clocks at most
-2.047 ns.
+clock pin. On the same layout that report gave ``core_clk`` 2.933 to
+3.549 ns at ss, over its 3.5 ns cap by 0.049 ns, and the lane clocks at most
+2.046 ns. With the same derate the mean arrival at the ``core_clk``
+registers is 3.081 ns at ss, 1.733 ns at tt and 1.140 ns at ff (the sign-off
+command's clocks group).
 
 The lane inputs are timed against the lane clock at the block's pin, with an
 input delay of 29.3 ns at most and 4.0 ns at least. The 4.0 ns is the
@@ -104,7 +105,7 @@ Your interface registers on ``core_clk`` and ``pclk`` meet these budgets when
 your tree clocks them that much after the block's clock pin, which is what a
 tree does when it balances the pin by the model's own insertion delay. If
 your tree treats the block's clock pin as an ordinary sink, the block's
-registers switch about 2.85 ns after yours on ``core_clk`` at ss (run r016).
+registers switch about 3.08 ns after yours on ``core_clk`` at ss (run r021).
 Your registers that capture the stream then lose that time from the
 13.02 ns cycle, and the block's stream inputs need that much more hold.
 
@@ -258,8 +259,8 @@ have none either, because each mode holds them constant.
 The models have no combinational arc, and every port path starts or ends at
 a register. Their slack agrees with the flat layout's within 2 % of the
 clock period everywhere but in input setup. At ss they give up to 0.62 ns
-more setup slack at ``axis_tready``, 0.59 ns at the scan inputs and 0.45 ns
-at the APB inputs than the flat layout (run r016), so keep that much setup
+more setup slack at ``axis_tready``, 0.59 ns at the scan inputs and 0.46 ns
+at the APB inputs than the flat layout (run r021), so keep that much setup
 margin at those inputs.
 
 ``make views-check`` checks the views as you will use them. It times each

@@ -6,7 +6,7 @@ Every run that decided something, newest last. Slack figures are at ss
 macros have a typical view only, so every timing figure is an estimate.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/molasse_evm.toml --record``) and holds the figures of run r016's
+signoff/molasse_evm.toml --record``) and holds the figures of run r021's
 layout, against which the record check holds every later full run.
 
 .. list-table::
@@ -269,3 +269,77 @@ layout, against which the record check holds every later full run.
      - n/a
      - same placement as r016
      - ``r019_routed_clock_balance.rst``
+   * - r021 signoff
+     - 1f3d19c
+     - one ``make signoff`` from a clean clone through every stage, the ECO,
+       GDS, views, the sign-off command and the project's checks, then
+       ``make scan-capture``; SIGNOFF FAIL, 28 passed, electrical failed
+     - 46,877
+     - +0.163
+     - 0
+     - +0.099
+     - 0
+     - router 0, DRC and LVS pass
+     - 46.0 % of 5.54 mm2 at the start
+     - ``r021_final_run.rst``
+   * - r022 tree
+     - 1f3d19c
+     - tree stage from run r018's placement with a repeater every 650 um, not committed;
+       stopped after the tree stage, change dropped
+     - 46,877
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - same placement as r018
+     - ``r022_tree_stage_attempts.rst``
+   * - r023 tree
+     - 1f3d19c
+     - global route of run r018's tree with double spacing on the trunk and
+       first-level nets, then detailed route and extraction; ECO stopped,
+       change not committed
+     - 46,877
+     - -0.01 at global route
+     - -0.01
+     - +0.14
+     - 0
+     - router 0
+     - same placement as r018
+     - ``r022_tree_stage_attempts.rst``
+   * - r024 tree
+     - 1f3d19c
+     - global route of run r018's tree with double spacing on the trunk
+       only, not committed; change dropped
+     - 46,877
+     - -0.09 at global route
+     - -0.09
+     - +0.09
+     - 0
+     - n/a
+     - same placement as r018
+     - ``r022_tree_stage_attempts.rst``
+   * - r025 tree
+     - 1f3d19c
+     - tree stage from run r018's placement with the first level on the
+       root's side of the centre macro, not committed; change dropped
+     - 46,877
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - same placement as r018
+     - ``r022_tree_stage_attempts.rst``
+   * - r026 tree
+     - b66370c
+     - tree stage and global route from run r018's placement with each
+       first-level buffer on the side facing its branch; change kept
+     - 46,877
+     - +0.14 at global route
+     - 0
+     - +0.09
+     - 0
+     - n/a
+     - same placement as r018
+     - ``r022_tree_stage_attempts.rst``

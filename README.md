@@ -9,31 +9,27 @@ PRB, transformed by a 128-point FFT, tracked, equalized and scored. Equalized
 points and EVM sums leave on a 32-bit AXI4-Stream, and configuration uses
 APB3. The block holds about 45,000 cells and eight SRAM macros.
 
-![Routed layout of run r016, commit 91f2875: SRAM macros blue, cells coloured by unit, pin groups on the south and west edges](doc/images/layout.png)
+![Routed layout of run r016, commit 91f2875 (runs r018 and r021 route the same layout): SRAM macros blue, cells coloured by unit, pin groups on the south and west edges](doc/images/layout.png)
 
-**Status: not signed off.** Run r016, one uninterrupted `make signoff` of
-commit 91f2875 from a clean clone, gave SIGNOFF FAIL with 26 checks passed.
-Setup and hold are met in both modes at every corner (+0.137 ns, +0.100 ns),
-and slack failed only because `signoff/pending` still listed it. Open: the
-core clock tree at ss (3.553 ns insertion, 0.793 ns skew against 3.5 and
-0.6 ns), clock-pin slew at tt on 6 pins (156.25 ps against 150 ps), and
-slew and capacitance on lane buffer entries (71 and 17 pins).
-`runs/r016_final_run.rst` records the run.
+**Status: not signed off.** Run r021, one uninterrupted `make signoff` of
+commit 1f3d19c from a clean clone, gave SIGNOFF FAIL with 28 checks passed
+and only electrical failed: 13 pins at 1.508 ns against the 1.5 ns slew
+limit and one pin at 103.2 fF against 102.5 fF, on two nets that the ECO's
+antenna diodes and reroutes pushed over after its size-up. Setup and hold
+are met in both modes at every corner (+0.163 ns, +0.099 ns). The project's
+clock report fails on the core tree at ss, 2.933-3.549 ns with 0.617 ns of
+skew against 3.5 and 0.6 ns. `runs/r021_final_run.rst` records the run.
 Timing figures rest on the SRAMs' typical-only view and are estimates.
 
-Since run r016 the ECO balances the routed core tree and sizes up the
-drivers that the resizer leaves over the slew and capacitance limits. Run
-r018, a `make signoff` of commit a439381 from a clean clone, reached the GDS
-and the views and was stopped in the sign-off command. On its final
-database the sign-off command's parasitics, slack, clocks and electrical
-groups pass (setup +0.162 ns, hold +0.101 ns, 135.19 ps at tt, no slew or
-capacitance miss), so those two rows are gone from `signoff/pending`. The
-core tree came to 2.933-3.549 ns with 0.617 ns of skew, still over both
-limits, and stays listed after five attempts (`runs/r019_routed_clock_balance.rst`).
+Since run r021, commit b66370c places each first-level core clock buffer on
+the side of the centre macro that faces its branch (2.850-3.312 ns, 0.462 ns
+at global route against 2.880-3.402 ns, 0.522 ns, run r026), and commit
+b4cfd01 holds slew 3 % under the limit when the ECO sizes up. Neither is in
+a full run yet.
 
-**Release 1.0, not signed off.** Version 1.0 is commit 91f2875 with the
-records of run r016. It is not signed off, because of the open items
-above.
+**Release 1.0, not signed off.** Version 1.0 is commit 1f3d19c with the
+records of run r021. It is not signed off: the electrical miss and the core
+tree above stay open in `signoff/pending` with their figures and causes.
 
 **RTL freeze.** The RTL is frozen at commit ddd182e; since then only the
 assertion `step_outside_slot_gap` (design review S5) was added, which
@@ -48,34 +44,34 @@ commit.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 9 of 9 runs pass, RTL and both netlists | 91f2875, r016 | met |
+| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 9 of 9 runs pass, RTL and both netlists | 1f3d19c, r021 | met |
 | Same with a random capture delay at every synchronizer | every packet | 16 of 16 runs as expected | 0b9ac76, r011 | met |
-| Branch-symbol period | 1,372 cycles | 1,371 | 91f2875, r016 | met |
-| Deskew latency | 8 cycles | 7 measured, 8 with random capture delay | 91f2875, r016; r011 | met |
-| Coverage, mutants | sign-off bars | pass | 91f2875, r016 | met |
-| Cells | about 40,000, ceiling 80,000 | 46,877 | 91f2875, r016 | met |
-| Outline, die area | 1.58 to 1.62, 5,545,000 to 5,657,000 um2 | 1.593, 5,638,000 um2 | 91f2875, r016 | met |
-| Starting utilization | 46 % | 46.00 % | 91f2875, r016 | met |
-| Global-route overflow, router violations, antennas | 0 | 0, 0, 0 | 91f2875, r016 | met |
-| Setup in both modes at ss and ff (E1) | 0 | +0.137 ns | 91f2875, r016 | met |
-| Hold in both modes at ss and ff (E1) | 0 | +0.100 ns | 91f2875, r016 | met |
-| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.933-3.549 ns, 0.617 ns (r016: 2.760-3.553 ns, 0.793 ns; ff 1.038-1.296 ns, 0.258 ns) | a439381, r018 | open |
-| Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 2.047 ns, at most 0.486 ns | 91f2875, r016 | met |
-| pclk insertion at ss | 4.0 ns | 1.197 ns | 91f2875, r016 | met |
-| Port-register skew | 0.5 ns | within | 91f2875, r016 | met |
-| Clock-pin slew at tt | 150 ps | 135.19 ps, none over (r016: 156.25 ps on 6 pins) | a439381, r018 | met |
-| Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 8 buses within at both corners | 91f2875, r016 | met |
-| Scan flush through 16 chains | every flop in order | 16 chains, 11,368 flops pass | 91f2875, r016 | met |
+| Branch-symbol period | 1,372 cycles | 1,371 | 1f3d19c, r021 | met |
+| Deskew latency | 8 cycles | 7 measured, 8 with random capture delay | 1f3d19c, r021; r011 | met |
+| Coverage, mutants | sign-off bars | pass | 1f3d19c, r021 | met |
+| Cells | about 40,000, ceiling 80,000 | 46,877 | 1f3d19c, r021 | met |
+| Outline, die area | 1.58 to 1.62, 5,545,000 to 5,657,000 um2 | 1.593, 5,638,000 um2 | 1f3d19c, r021 | met |
+| Starting utilization | 46 % | 46.00 % | 1f3d19c, r021 | met |
+| Global-route overflow, router violations, antennas | 0 | 0, 0, 0 | 1f3d19c, r021 | met |
+| Setup in both modes at ss and ff (E1) | 0 | +0.163 ns | 1f3d19c, r021 | met |
+| Hold in both modes at ss and ff (E1) | 0 | +0.099 ns | 1f3d19c, r021 | met |
+| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.933-3.549 ns, 0.617 ns (ff 1.090-1.319 ns, 0.229 ns; r016: 2.760-3.553 ns, 0.793 ns) | 1f3d19c, r021 | open |
+| Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 2.046 ns, at most 0.486 ns | 1f3d19c, r021 | met |
+| pclk insertion at ss | 4.0 ns | 1.178 ns | 1f3d19c, r021 | met |
+| Port-register skew | 0.5 ns | 0.275 ns on core_clk at ss | 1f3d19c, r021 | met |
+| Clock-pin slew at tt | 150 ps | 135.19 ps, none over (r016: 156.25 ps on 6 pins) | 1f3d19c, r021 | met |
+| Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 8 buses within at both corners, worst 0.707 ns and 1.424 ns | 1f3d19c, r021 | met |
+| Scan flush through 16 chains | every flop in order | 16 chains, 11,368 flops pass (bench of a2a509f) | 1f3d19c, r021 | met |
 | Scan capture, one domain at a time | held domains unchanged, captures equal a zero-delay run | every domain at ss and ff pass | 91f2875, r016 | met |
-| Four-state run, control outputs known after reset | none unknown | 1,323 checks, none unknown | 91f2875, r016 | met |
-| Slew, capacitance at ss | none over | 0, 0, worst 102.4 of 102.5 fF (r016: 71, 17) | a439381, r018 | met |
-| IR drop, power | 3 % | pass; 129.8 mW at tt (estimates) | 91f2875, r016 | met |
-| DRC, LVS | 0 | pass, pass | 91f2875, r016 | met |
-| Hand-off views checked as a macro | every port timed, abstract routed | pass | 91f2875, r016 | met |
+| Four-state run, control outputs known after reset | none unknown | 1,588 checks, none unknown | 1f3d19c, r021 | met |
+| Slew, capacitance at ss | none over | 13 pins at 1.508 ns, 1 pin at 103.2 fF, on two nets (r016: 71, 17) | 1f3d19c, r021 | open |
+| IR drop, power | 3 % | 0.273 % and 0.267 %; 130.2 mW at tt (estimates) | 1f3d19c, r021 | met |
+| DRC, LVS | 0 | pass, pass | 1f3d19c, r021 | met |
+| Hand-off views checked as a macro | every port timed, abstract routed | pass | 1f3d19c, r021 | met |
 
-Run r016 made every figure above from one `make signoff` of commit 91f2875
-and a `make scan-capture` on the same build, except the three rows that name
-run r018, whose sign-off groups ran apart on its final database;
+Run r021 made every figure above from one `make signoff` of commit 1f3d19c,
+except the two scan rows, whose benches stopped on a resized flop in that
+run and were run again on the same build with commit a2a509f;
 `runs/runs.rst` lists every run.
 
 ## Running
@@ -97,7 +93,7 @@ two cores.
 checks on the final layout: `gray-bus` and `clock-report` with the sign-off
 parasitics, `check-floorplan`, `scan-sim`, `four-state` and `views-check`,
 which times the hand-off timing models against the flat layout and routes to
-the abstract as a macro. It takes about four hours on eight cores.
+the abstract as a macro. It takes about four and a half hours on eight cores.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the run's figures.
 `make sync-delay-sweep` runs the testbench with a random capture delay at
 every synchronizer (about 6 minutes), and `make pin-table` writes the pin
