@@ -122,6 +122,17 @@ Scan flush, scan capture            pass, pass              see above
 whose sum that is. The command's help does not define the figure, so this
 reading is not confirmed.
 
+Build folder after the run
+--------------------------
+
+After the run, a ``make picture`` from a worktree of a later commit on the
+same build found the tree stage's inputs changed (commit b66370c) and
+rebuilt the tree and global-route stages into it before it was stopped in
+detailed routing. The ``5_cts.odb`` and ``6_groute.odb`` of that folder are
+therefore no longer this run's; its routed, ECO and final databases, its
+sign-off folder and its views are. The layout picture was then drawn from
+the final database by the two commands of ``make picture`` run by hand.
+
 What stays open
 ---------------
 

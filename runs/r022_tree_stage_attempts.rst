@@ -88,3 +88,17 @@ The global-route stage of r026 then gave 2.850 to 3.312 ns (0.462 ns),
 against 2.880 to 3.402 ns (0.522 ns) for the reference, and setup after its
 repair of +0.14 ns against -0.02 ns, with no congested global cell. Commit
 b66370c takes this change into the flow.
+
+Run r026 was then routed on three threads (0 violations) and its routed
+database extracted by the flow. Before the ECO it gives 2.668 to 3.411 ns
+(0.743 ns), against 2.757 to 3.545 ns (0.789 ns) for run r018's routed
+database read the same way, so the latest register comes 0.134 ns earlier
+and within the 3.5 ns limit before any balance::
+
+    r018  level 1   11   0.918-0.926   0.648/0.756/0.818 0.039/0.088/0.220   1304/1452
+    r026  level 1   11   0.906-0.973   0.658/0.705/0.757 0.027/0.047/0.118    882/923
+
+The earliest sink is an SRAM clock pin at 2.668 ns, which the ECO's
+early-leaf delay lifts toward its 2.95 ns window. The ECO of run r026 was
+still running when the session's work was handed in, so r026 has no
+balanced or sign-off figure; the next full run gives it.

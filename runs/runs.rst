@@ -333,13 +333,14 @@ layout, against which the record check holds every later full run.
      - ``r022_tree_stage_attempts.rst``
    * - r026 tree
      - b66370c
-     - tree stage and global route from run r018's placement with each
-       first-level buffer on the side facing its branch; change kept
+     - tree stage, global route, detailed route and extraction from run
+       r018's placement with each first-level buffer on the side facing
+       its branch; ECO not finished; change kept
      - 46,877
      - +0.14 at global route
      - 0
      - +0.09
      - 0
-     - n/a
+     - router 0
      - same placement as r018
      - ``r022_tree_stage_attempts.rst``

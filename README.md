@@ -9,7 +9,7 @@ PRB, transformed by a 128-point FFT, tracked, equalized and scored. Equalized
 points and EVM sums leave on a 32-bit AXI4-Stream, and configuration uses
 APB3. The block holds about 45,000 cells and eight SRAM macros.
 
-![Routed layout of run r016, commit 91f2875 (runs r018 and r021 route the same layout): SRAM macros blue, cells coloured by unit, pin groups on the south and west edges](doc/images/layout.png)
+![Routed layout of run r021, commit 1f3d19c: SRAM macros blue, cells coloured by unit, pin groups on the south and west edges](doc/images/layout.png)
 
 **Status: not signed off.** Run r021, one uninterrupted `make signoff` of
 commit 1f3d19c from a clean clone, gave SIGNOFF FAIL with 28 checks passed
@@ -23,7 +23,8 @@ Timing figures rest on the SRAMs' typical-only view and are estimates.
 
 Since run r021, commit b66370c places each first-level core clock buffer on
 the side of the centre macro that faces its branch (2.850-3.312 ns, 0.462 ns
-at global route against 2.880-3.402 ns, 0.522 ns, run r026), and commit
+at global route against 2.880-3.402 ns, 0.522 ns, and 2.668-3.411 ns once
+routed, before the ECO's balance, against 2.757-3.545 ns, run r026), and commit
 b4cfd01 holds slew 3 % under the limit when the ECO sizes up. Neither is in
 a full run yet.
 
