@@ -51,8 +51,17 @@ result, both nets read 1.51 ns too, while the ECO's last size-up found no
 driver over the limit (``eco: round 2, 0 drivers on nets over the slew or
 capacitance limit``). The antenna diodes and reroutes that follow the
 size-up (two diodes sit on the lane entry's net) added the last load.
-Commit b4cfd01 holds slew 3 % under the limit when the ECO sizes up, which
-lists both drivers on this database; it has not run in the ECO stage yet.
+Commit b4cfd01 holds slew 3 % under the limit when the ECO sizes up.
+
+Run r027 tried it: the ECO stage of commit 6b240dc on this run's routed
+database, with this run's route SPEF, on four threads, then the flow's
+extraction of the result. The first size-up round took 48 drivers (44 sized
+up, 4 buffered) against 20 without the margin, 413 nets were rerouted, and
+the antenna rounds found 12 and then 0 nets. Timed with that extraction,
+no pin is over the slew or capacitance limit, and both drivers above are
+now ``sdfxtp_2``. The flow's extraction read the two nets at 1.51 ns as the
+sign-off command did, but it did not show the 103.2 fF, so only a full run
+can close the item.
 
 Project checks
 --------------
@@ -139,4 +148,4 @@ What stays open
 The core tree misses its limits at ss by 0.049 ns of insertion and 0.017 ns
 of skew, as in run r018; runs r022 to r026 took the next step to the tree
 stage (commit b66370c). Electrical misses by 8 ps of slew and 0.7 fF on two
-nets (commit b4cfd01). Both commits need a full run.
+nets (commit b4cfd01, run r027). Both commits need a full run.

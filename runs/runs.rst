@@ -344,3 +344,15 @@ layout, against which the record check holds every later full run.
      - router 0
      - same placement as r018
      - ``r022_tree_stage_attempts.rst``
+   * - r027 ECO
+     - 6b240dc
+     - the ECO with the slew margin of b4cfd01 on run r021's routed
+       database, then extraction by the flow; no finish or sign-off
+     - 46,877
+     - +0.14 in the ECO
+     - 0
+     - +0.10
+     - 0
+     - router 0
+     - same layout as r021 before the ECO
+     - ``r021_final_run.rst``

@@ -25,8 +25,9 @@ Since run r021, commit b66370c places each first-level core clock buffer on
 the side of the centre macro that faces its branch (2.850-3.312 ns, 0.462 ns
 at global route against 2.880-3.402 ns, 0.522 ns, and 2.668-3.411 ns once
 routed, before the ECO's balance, against 2.757-3.545 ns, run r026), and commit
-b4cfd01 holds slew 3 % under the limit when the ECO sizes up. Neither is in
-a full run yet.
+b4cfd01 holds slew 3 % under the limit when the ECO sizes up (run r027, its
+ECO on r021's routed database, leaves no pin over either limit with the
+flow's extraction). Neither is in a full run yet.
 
 **Release 1.0, not signed off.** Version 1.0 is commit 1f3d19c with the
 records of run r021. It is not signed off: the electrical miss and the core
