@@ -198,7 +198,7 @@ of run r008 all 18 checks passed, and a capture with all six clock ports
 pulsed together failed at ff in six first synchronizer stages of the lane
 buffers, which is the race described above. That run's verdict failed on a
 header line of the ff delay file, which has been mended since. On the
-layout of run r016 every domain, captured alone at ss and ff, passed. The
+layout of run r021 every domain, captured alone at ss and ff, passed. The
 simultaneous capture was not run again on that layout.
 
 Views and constraints

@@ -82,7 +82,7 @@ Four-state run                        pass, 1,588 checks, 0 unknown outputs
 Views check                           pass, every mode and corner; abstract 298
                                       of 298 nets routed, 0 violations
 Scan capture (``scan-capture``)       FAIL on a resized flop; rerun with commit
-                                      a2a509f, see below
+                                      a2a509f passes, 18 of 18 checks
 ===================================== =============================================
 
 Scan benches. ``scan_bench.py`` and ``scan_capture_bench.py`` compared each
@@ -98,6 +98,12 @@ chain file in which one flop is given ``sdfrtp_1`` for ``sdfxtp_1`` still
 fails it::
 
     scan_capture_bench: FAIL  chain 0: u_csr.request_data[4]_reg is sky130_fd_sc_hd__sdfxtp_1 in the netlist, sky130_fd_sc_hd__sdfrtp_1 in the chain file
+
+With commit a2a509f on the same build, ``make scan-sim`` passed (``scan_flush:
+PASS, 16 chains and 11368 flops shift as listed``) and ``make scan-capture``
+passed every domain captured alone at ss and ff in 109 minutes::
+
+    scan_capture: PASS  every domain captured alone at ss_100C_1v60, ff_n40C_1v95 in 109 min
 
 Clock report at tt. The typical-corner session stopped with a Tcl error on
 an empty slew value (``clock_report.tcl, 197 expected floating-point number
@@ -122,7 +128,8 @@ Slew, capacitance misses at ss      71, 17                  13, 1 (two nets)
 Power (workload, tt)                129.8 mW                130.2 mW
 IR drop VDD, VSS                    0.272 %, 0.267 %        0.273 %, 0.267 %
 Gray buses, four-state              pass, pass              pass, pass
-Scan flush, scan capture            pass, pass              see above
+Scan flush, scan capture            pass, pass              pass, pass (benches of
+                                                            a2a509f)
 =================================== ======================= =======================
 
 ``runs/signoff.csv`` is renewed from this run. The exceptions check records

@@ -64,7 +64,7 @@ commit.
 | Clock-pin slew at tt | 150 ps | 135.19 ps, none over (r016: 156.25 ps on 6 pins) | 1f3d19c, r021 | met |
 | Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 8 buses within at both corners, worst 0.707 ns and 1.424 ns | 1f3d19c, r021 | met |
 | Scan flush through 16 chains | every flop in order | 16 chains, 11,368 flops pass (bench of a2a509f) | 1f3d19c, r021 | met |
-| Scan capture, one domain at a time | held domains unchanged, captures equal a zero-delay run | every domain at ss and ff pass | 91f2875, r016 | met |
+| Scan capture, one domain at a time | held domains unchanged, captures equal a zero-delay run | every domain at ss and ff pass (bench of a2a509f) | 1f3d19c, r021 | met |
 | Four-state run, control outputs known after reset | none unknown | 1,588 checks, none unknown | 1f3d19c, r021 | met |
 | Slew, capacitance at ss | none over | 13 pins at 1.508 ns, 1 pin at 103.2 fF, on two nets (r016: 71, 17) | 1f3d19c, r021 | open |
 | IR drop, power | 3 % | 0.273 % and 0.267 %; 130.2 mW at tt (estimates) | 1f3d19c, r021 | met |
@@ -101,7 +101,7 @@ the abstract as a macro. It takes about four and a half hours on eight cores.
 every synchronizer (about 6 minutes), and `make pin-table` writes the pin
 tables of the integration notes from the final database. `make scan-capture` runs the scan capture
 simulation of each clock domain on the final layout, which takes about
-1.5 hours and is not part of `make signoff`. `make picture` draws the layout
+about 1.5 to 2 hours and is not part of `make signoff`. `make picture` draws the layout
 picture from the final database.
 
 ## Tools
