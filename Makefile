@@ -125,13 +125,17 @@ ci-flow: $(BUILD)/4_place.odb
 	$(MAKE) check-floorplan
 	signoff run signoff/molasse_evm.toml --early $(BUILD)/4_place.odb --out build/signoff/ci_flow
 
-# Timing ECO on the routed database. Each corner is extracted in a session
-# of its own before and after, because extraction drops the router's patches
+# Timing ECO on the routed database, then an electrical pass on the
+# extraction of its routes. Each corner is extracted in a session of its own
+# before and after each pass, because extraction drops the router's patches
 # from the database that it reads.
 $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco.hash | $(BUILD)/logs $(BUILD)/reports
 	EXTRACT_ODB=$(BUILD)/7_route.odb SPEF_PREFIX=$(BUILD)/reports/route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
-	PREVIOUS_ODB=$(BUILD)/7_route.odb STAGE_ODB=$@ SPEF_PREFIX=$(BUILD)/reports/route REPORT_DIR=$(BUILD)/reports \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/8_eco.log
+	ECO_PASS=timing PREVIOUS_ODB=$(BUILD)/7_route.odb STAGE_ODB=$(BUILD)/8_eco_timing.odb SPEF_PREFIX=$(BUILD)/reports/route \
+	  REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/8_eco.log
+	EXTRACT_ODB=$(BUILD)/8_eco_timing.odb SPEF_PREFIX=$(BUILD)/reports/eco_timing $(OPENROAD) flow/extract.tcl 2>&1 | tee -a $(BUILD)/logs/8_eco.log
+	ECO_PASS=electrical PREVIOUS_ODB=$(BUILD)/8_eco_timing.odb STAGE_ODB=$@ SPEF_PREFIX=$(BUILD)/reports/eco_timing \
+	  REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/8_eco.log
 	EXTRACT_ODB=$@ SPEF_PREFIX=$(BUILD)/reports/eco $(OPENROAD) flow/extract.tcl 2>&1 | tee -a $(BUILD)/logs/8_eco.log
 	REPORT_ODB=$@ SPEF_PREFIX=$(BUILD)/reports/eco REPORT_FILE=$(BUILD)/reports/eco_setup.rpt \
 	  $(OPENROAD) flow/timing_report.tcl 2>&1 | tee -a $(BUILD)/logs/8_eco.log

@@ -48,35 +48,51 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size up the driver of every net that still breaks the slew or capacitance
-# limit. The resizer prices a net by its Steiner tree, which in run r016 read
-# 66 fF on a lane buffer entry's output where extraction read 166 fF, so it
-# left such nets as they were. Slew is held 3 % under the SDC's limit here,
-# because the antenna diodes and reroutes that follow add load: run r021
-# ended with two nets at 1.51 ns that were within the limit here. Capacitance
-# has no such margin, since a design-wide limit would replace every pin's own.
-set sdc_file [open constraints/func.sdc]
-set sdc_text [read $sdc_file]
-close $sdc_file
-if {![regexp {set_max_transition ([0-9.]+) \[current_design\]} $sdc_text -> max_transition]} {
-  error "eco: no set_max_transition in constraints/func.sdc"
+# Size up the driver of every net that comes within 3 % of its slew or
+# capacitance limit with the extracted wires. The resizer prices a net by
+# its Steiner tree, which in run r016 read 66 fF on a lane buffer entry's
+# output where extraction read 166 fF, so it left such nets as they were.
+# The margin is taken from each pin's own limit, because the antenna diodes,
+# reroutes and the sign-off extraction that follow add load: run r021 ended
+# at 103.2 fF against 102.5 fF on a net that was within its limit here, and
+# run r028 at 1.503 ns on a net whose wire the ECO's reroute made 6 % longer.
+set eco_limit_margin 0.03
+
+# Pins within the margin of their limit, from the worst pins of one check.
+# The report is sorted by slack, so the last pin listed must lie further
+# from its limit than the margin of the largest limit, or some may be missed.
+proc pins_near_limit {check} {
+  set count 4000
+  sta::redirect_string_begin
+  report_check_types $check -max_count $count -digits 5 -no_line_splits
+  set text [sta::redirect_string_end]
+  set near {}
+  set largest 0.0
+  set last_slack ""
+  set listed 0
+  foreach line [split $text \n] {
+    if {![regexp {\((MET|VIOLATED)\)$} [string trim $line]]} continue
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((MET|VIOLATED)\)$} [string trim $line] -> name limit value slack]} {
+      error "eco: cannot read the line '$line' of report_check_types $check"
+    }
+    incr listed
+    set largest [expr {max($largest, $limit)}]
+    set last_slack $slack
+    if {$value > $limit * (1.0 - $::eco_limit_margin)} {
+      lappend near $name
+    }
+  }
+  if {$listed == $count && $last_slack < $largest * $::eco_limit_margin} {
+    error "eco: the $count worst pins of $check do not reach the margin"
+  }
+  return $near
 }
-set eco_slew_margin 0.03
 
 proc size_up_violators {} {
   set db [ord::get_db]
   for {set round 1} {$round <= 3} {incr round} {
-    set_max_transition [expr {$::max_transition * (1.0 - $::eco_slew_margin)}] [current_design]
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    set_max_transition $::max_transition [current_design]
     set drivers [dict create]
-    foreach line [split $text \n] {
-      if {![string match *VIOLATED* $line]} continue
-      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
-        error "eco: cannot read the violation line '$line'"
-      }
+    foreach name [concat [pins_near_limit -max_slew] [pins_near_limit -max_capacitance]] {
       set pin [get_pins -quiet $name]
       if {$pin eq ""} continue
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
@@ -106,10 +122,14 @@ proc size_up_violators {} {
       set block [ord::get_db_block]
       set output [$inst findITerm [get_property [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0] lib_pin_name]]
       set net [$output getNet]
-      set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_8] eco_slew_buffer_[incr ::eco_slew_buffers]]
+      set buffer_name eco_${::eco_pass}_buffer_[incr ::eco_slew_buffers]
+      set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_8] $buffer_name]
+      if {$buffer eq "NULL"} {
+        error "eco: cannot make $buffer_name"
+      }
       $buffer setLocation {*}[$inst getLocation]
       $buffer setPlacementStatus PLACED
-      set buffer_net [odb::dbNet_create $block eco_slew_net_$::eco_slew_buffers]
+      set buffer_net [odb::dbNet_create $block eco_${::eco_pass}_net_$::eco_slew_buffers]
       foreach load [$net getITerms] {
         if {![$load isOutputSignal]} {
           $load disconnect
@@ -121,7 +141,7 @@ proc size_up_violators {} {
       balance_estimate [list $net $buffer_net]
       incr buffered
     }
-    puts "eco: round $round, [dict size $drivers] drivers on nets over the slew or capacitance limit, $larger sized up, $buffered buffered"
+    puts "eco: round $round, [dict size $drivers] drivers on nets within [expr {round($::eco_limit_margin * 100)}] % of the slew or capacitance limit, $larger sized up, $buffered buffered"
     if {!$larger && !$buffered} break
   }
 }
@@ -144,42 +164,54 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
-# Balance the core tree by its extracted arrivals: size the leaves for
-# slew, delay the leaves that come early and split the taps whose registers
-# come late. The window keeps 0.05 ns under the specification's 3.5 ns
-# insertion limit and 0.1 ns under its 0.6 ns skew limit. One pass of
-# splits only: a second pass in run r016's database loaded the level-2 nets
-# with more tap inputs, and the latest register came later, not earlier.
-set ::clock_dbu [$block getDbUnitsPerMicron]
-set ::clock_buffers 0
-set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_leaf_slew 0.19
-set clock_balance_window {2.95 3.45}
-set clock_balance_stages 3
-report_clock_window core_clk
-foreach clock {core_clk lck0 lck1 lck2 lck3 pclk} {
-  size_clock_leaves $clock
+# The first pass balances the clock trees and repairs timing. The second
+# pass reads the extraction of the first pass's routes and only sizes up the
+# drivers that its reroutes and antenna diodes brought near a limit.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "timing"}]
+if {$eco_pass ni {timing electrical}} {
+  error "eco: ECO_PASS is $eco_pass, not timing or electrical"
 }
-delay_early_sinks core_clk {*}$clock_balance_window {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
-split_late_buffers core_clk {^core_clk_h\d+_\d+_\d+$} [lindex $clock_balance_window 1]
-report_clock_window core_clk
+puts "eco: $eco_pass pass"
+if {$eco_pass eq "timing"} {
+  # Balance the core tree by its extracted arrivals: size the leaves for
+  # slew, delay the leaves that come early and split the taps whose registers
+  # come late. The window keeps 0.05 ns under the specification's 3.5 ns
+  # insertion limit and 0.1 ns under its 0.6 ns skew limit. One pass of
+  # splits only: a second pass in run r016's database loaded the level-2 nets
+  # with more tap inputs, and the latest register came later, not earlier.
+  set ::clock_dbu [$block getDbUnitsPerMicron]
+  set ::clock_buffers 0
+  set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  set clock_leaf_slew 0.19
+  set clock_balance_window {2.95 3.45}
+  set clock_balance_stages 3
+  report_clock_window core_clk
+  foreach clock {core_clk lck0 lck1 lck2 lck3 pclk} {
+    size_clock_leaves $clock
+  }
+  delay_early_sinks core_clk {*}$clock_balance_window {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+  split_late_buffers core_clk {^core_clk_h\d+_\d+_\d+$} [lindex $clock_balance_window 1]
+  report_clock_window core_clk
 
-# Estimate and read the parasitics again, because the resizer stops on a net
-# made in the database after the SPEF was read (EST-0104). The new nets keep
-# their placement estimates, and the SPEF describes the changed ones as they
-# were routed.
-read_route_parasitics
+  # Estimate and read the parasitics again, because the resizer stops on a net
+  # made in the database after the SPEF was read (EST-0104). The new nets keep
+  # their placement estimates, and the SPEF describes the changed ones as they
+  # were routed.
+  read_route_parasitics
 
-# Repair slew and capacitance that the routed wires break, then the remaining
-# setup and hold misses, then what the timing repair broke again
-set hold_margin 0.05
-repair_design_around_pin_drivers
-size_up_violators
-read_route_parasitics
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
-repair_design_around_pin_drivers
-size_up_violators
+  # Repair slew and capacitance that the routed wires break, then the remaining
+  # setup and hold misses, then what the timing repair broke again
+  set hold_margin 0.05
+  repair_design_around_pin_drivers
+  size_up_violators
+  read_route_parasitics
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin
+  repair_design_around_pin_drivers
+  size_up_violators
+} else {
+  size_up_violators
+}
 
 # Hold every unchanged cell in place, so that only new and resized cells
 # move. A resized cell must move too, or it overlaps its neighbours.
@@ -265,7 +297,7 @@ global_route -end_incremental
 proc route_eco {report_dir} {
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed 7 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report_dir/eco_${::eco_pass}_drc.rpt -or_seed 7 -verbose 1} message]
     set text [utl::teeStringEnd]
     if {!$failed} return
     set nets [lsort -unique [lmap {match name} [regexp -all -inline {on net (\S+)} $text] { set name }]]
@@ -290,7 +322,7 @@ check_supplies
 set antenna_ratio_margin 30
 for {set round 1} {$round <= 2} {incr round} {
   utl::teeStringBegin
-  check_antennas -report_file $report_dir/eco_antenna_$round.rpt
+  check_antennas -report_file $report_dir/eco_${eco_pass}_antenna_$round.rpt
   set text [utl::teeStringEnd]
   if {![regexp {Found (\d+) net violations} $text -> violations]} {
     error "eco: check_antennas printed no count"
