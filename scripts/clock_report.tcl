@@ -26,8 +26,16 @@ set limits {
 # Clock-pin slew limit at the typical corner in ps. That corner only
 # reports, because the specification's insertion and skew limits hold at ss
 # and ff and the sign-off command judges the slew. CLOCK_SLEW_LIMIT sets the
-# figure that the report counts pins against.
-set slew_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 150.0}]
+# figure that the report counts pins against. An empty variable counts as
+# unset, because make exports the variables that it does not define as
+# empty strings, which stopped the typical session of runs r021 and r028.
+set slew_limit 150.0
+if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $::env(CLOCK_SLEW_LIMIT) ne ""} {
+  set slew_limit $::env(CLOCK_SLEW_LIMIT)
+}
+if {![string is double -strict $slew_limit]} {
+  error "clock_report: CLOCK_SLEW_LIMIT '$slew_limit' is not a number"
+}
 
 # Load one corner only, so that every arrival belongs to it
 if {$spef ne "" && ![file readable $spef]} {
@@ -61,7 +69,7 @@ if {$spef ne ""} {
     dict set unannotated $word 1
   }
   set parasitics "SPEF $spef"
-} elseif {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE)} {
+} elseif {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE) ne "" && $::env(CLOCK_GLOBAL_ROUTE)} {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
