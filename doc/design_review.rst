@@ -112,8 +112,11 @@ run that covers it. A covering entry names a run only once that run exists.
        plan.
      - Trial tree (run r006): ``core_clk`` 4.45 to 6.09 ns and 1.64 ns of skew
        at ss. The project's own H-tree (run r007): 2.33 to 4.54 ns and 2.20 ns
-       at ss with extracted parasitics, still over both caps and open. Lane
-       clocks and ``pclk`` meet theirs.
+       at ss with extracted parasitics, over both caps. After the balanced
+       H-tree, the routed balance in the ECO and first-level buffers on the
+       side facing their branches, full run r028 gives 2.898 to 3.421 ns and
+       0.524 ns of skew at ss with the sign-off parasitics, within both caps.
+       Lane clocks and ``pclk`` meet theirs.
    * - S1
      - With the carrier at DC, the 12 subcarriers lie at odd multiples of
        7.5 kHz, halfway between FFT bins, so each splits between two bins. A
@@ -145,7 +148,8 @@ run that covers it. A covering entry names a run only once that run exists.
        The held domains unload unchanged and every captured flop equals the
        zero-delay result (18 of 18). Capturing all six clocks at once fails
        at ff in six first synchronizer stages. The run's verdict failed on an
-       SDF header line at ff, since mended and not yet rerun.
+       SDF header line at ff, since mended. On the layout of run r028 every
+       domain captured alone passes again (18 of 18).
    * - S4
      - At six samples of skew plus most of a sample of phase and uneven pointer
        delays, the earliest lane can hold 8 words before the latest lane's

@@ -6,7 +6,7 @@ Every run that decided something, newest last. Slack figures are at ss
 macros have a typical view only, so every timing figure is an estimate.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/molasse_evm.toml --record``) and holds the figures of run r021's
+signoff/molasse_evm.toml --record``) and holds the figures of run r028's
 layout, against which the record check holds every later full run.
 
 .. list-table::
@@ -356,3 +356,43 @@ layout, against which the record check holds every later full run.
      - router 0
      - same layout as r021 before the ECO
      - ``r021_final_run.rst``
+   * - r028 signoff
+     - 4a3af8f
+     - one ``make signoff`` from a clean clone through every stage, the ECO,
+       GDS, views, the sign-off command and the project's checks, with
+       ``make scan-capture`` on the same build; SIGNOFF OPEN, 29 passed,
+       electrical open on one net; core tree within its limits
+     - 46,877
+     - +0.460
+     - 0
+     - +0.079
+     - 0
+     - router 0, DRC and LVS pass
+     - 46.0 % of 5.54 mm2 at the start
+     - ``r028_final_run.rst``
+   * - r029 ECO
+     - ee56760
+     - the ECO's electrical pass on run r028's ECO database, then the
+       flow's extraction, the finishing stage and the sign-off command's
+       parasitics, slack, clocks and electrical groups; no pin over a limit
+     - 46,877
+     - +0.459
+     - 0
+     - +0.079
+     - 0
+     - router 0
+     - same layout as r028 before the pass
+     - ``r028_final_run.rst``
+   * - r030 ECO
+     - 8edcfdc
+     - the whole ECO stage, both passes, on a copy of run r028's routed
+       database, then the flow's extraction; no pin over a limit; no
+       finish or sign-off
+     - 46,877
+     - +0.45 in the ECO
+     - 0
+     - +0.08
+     - 0
+     - router 0
+     - same layout as r028 before the ECO
+     - ``r028_final_run.rst``

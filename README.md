@@ -9,29 +9,29 @@ PRB, transformed by a 128-point FFT, tracked, equalized and scored. Equalized
 points and EVM sums leave on a 32-bit AXI4-Stream, and configuration uses
 APB3. The block holds about 45,000 cells and eight SRAM macros.
 
-![Routed layout of run r021, commit 1f3d19c: SRAM macros blue, cells coloured by unit, pin groups on the south and west edges](doc/images/layout.png)
+![Routed layout of run r028, commit 4a3af8f: SRAM macros blue, cells coloured by unit, pin groups on the south and west edges](doc/images/layout.png)
 
-**Status: not signed off.** Run r021, one uninterrupted `make signoff` of
-commit 1f3d19c from a clean clone, gave SIGNOFF FAIL with 28 checks passed
-and only electrical failed: 13 pins at 1.508 ns against the 1.5 ns slew
-limit and one pin at 103.2 fF against 102.5 fF, on two nets that the ECO's
-antenna diodes and reroutes pushed over after its size-up. Setup and hold
-are met in both modes at every corner (+0.163 ns, +0.099 ns). The project's
-clock report fails on the core tree at ss, 2.933-3.549 ns with 0.617 ns of
-skew against 3.5 and 0.6 ns. `runs/r021_final_run.rst` records the run.
-Timing figures rest on the SRAMs' typical-only view and are estimates.
+**Status: not signed off.** Run r028, one uninterrupted `make signoff` of
+commit 4a3af8f from a clean clone, gave SIGNOFF OPEN: 29 checks passed, and
+electrical is open on one net, at 1.503 ns against its 1.495 ns slew limit
+and 141.5 fF against 140.1 fF, which the ECO's detailed routing lengthened
+after its size-up. Setup and hold are met in both modes at every corner
+(+0.460 ns, +0.079 ns), and the core clock tree now meets its limits at ss
+(2.898-3.421 ns, 0.524 ns of skew). `runs/r028_final_run.rst` records the
+run. Timing figures rest on the SRAMs' typical-only view and are estimates.
 
-Since run r021, commit b66370c places each first-level core clock buffer on
-the side of the centre macro that faces its branch (2.850-3.312 ns, 0.462 ns
-at global route against 2.880-3.402 ns, 0.522 ns, and 2.668-3.411 ns once
-routed, before the ECO's balance, against 2.757-3.545 ns, run r026), and commit
-b4cfd01 holds slew 3 % under the limit when the ECO sizes up (run r027, its
-ECO on r021's routed database, leaves no pin over either limit with the
-flow's extraction). Neither is in a full run yet.
+Since run r028, commit ee56760 adds an electrical pass to the ECO, which
+reads a fresh extraction of the first pass's routes and sizes up every
+driver within 3 % of its own slew or capacitance limit. On r028's ECO
+database (run r029) the sign-off command's electrical group then finds no
+pin over any limit, and the whole ECO stage of commit 8edcfdc on r028's
+routed database (run r030) leaves none with the flow's extraction. It is
+not in a full run yet. Commit 8edcfdc also mends the project's clock report
+at tt, which stopped under make on an empty variable in runs r021 and r028.
 
-**Release 1.0, not signed off.** Version 1.0 is commit 1f3d19c with the
-records of run r021. It is not signed off: the electrical miss and the core
-tree above stay open in `signoff/pending` with their figures and causes.
+**Release 1.0, not signed off.** Version 1.0 is commit 4a3af8f with the
+records of run r028. It is not signed off: the electrical miss above stays
+open in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit ddd182e; since then only the
 assertion `step_outside_slot_gap` (design review S5) was added, which
@@ -46,35 +46,37 @@ commit.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 9 of 9 runs pass, RTL and both netlists | 1f3d19c, r021 | met |
+| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 9 of 9 runs pass, RTL and both netlists | 4a3af8f, r028 | met |
 | Same with a random capture delay at every synchronizer | every packet | 16 of 16 runs as expected | 0b9ac76, r011 | met |
-| Branch-symbol period | 1,372 cycles | 1,371 | 1f3d19c, r021 | met |
-| Deskew latency | 8 cycles | 7 measured, 8 with random capture delay | 1f3d19c, r021; r011 | met |
-| Coverage, mutants | sign-off bars | pass | 1f3d19c, r021 | met |
-| Cells | about 40,000, ceiling 80,000 | 46,877 | 1f3d19c, r021 | met |
-| Outline, die area | 1.58 to 1.62, 5,545,000 to 5,657,000 um2 | 1.593, 5,638,000 um2 | 1f3d19c, r021 | met |
-| Starting utilization | 46 % | 46.00 % | 1f3d19c, r021 | met |
-| Global-route overflow, router violations, antennas | 0 | 0, 0, 0 | 1f3d19c, r021 | met |
-| Setup in both modes at ss and ff (E1) | 0 | +0.163 ns | 1f3d19c, r021 | met |
-| Hold in both modes at ss and ff (E1) | 0 | +0.099 ns | 1f3d19c, r021 | met |
-| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.933-3.549 ns, 0.617 ns (ff 1.090-1.319 ns, 0.229 ns; r016: 2.760-3.553 ns, 0.793 ns) | 1f3d19c, r021 | open |
-| Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 2.046 ns, at most 0.486 ns | 1f3d19c, r021 | met |
-| pclk insertion at ss | 4.0 ns | 1.178 ns | 1f3d19c, r021 | met |
-| Port-register skew | 0.5 ns | 0.275 ns on core_clk at ss | 1f3d19c, r021 | met |
-| Clock-pin slew at tt | 150 ps | 135.19 ps, none over (r016: 156.25 ps on 6 pins) | 1f3d19c, r021 | met |
-| Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 8 buses within at both corners, worst 0.707 ns and 1.424 ns | 1f3d19c, r021 | met |
-| Scan flush through 16 chains | every flop in order | 16 chains, 11,368 flops pass (bench of a2a509f) | 1f3d19c, r021 | met |
-| Scan capture, one domain at a time | held domains unchanged, captures equal a zero-delay run | every domain at ss and ff pass (bench of a2a509f) | 1f3d19c, r021 | met |
-| Four-state run, control outputs known after reset | none unknown | 1,588 checks, none unknown | 1f3d19c, r021 | met |
-| Slew, capacitance at ss | none over | 13 pins at 1.508 ns, 1 pin at 103.2 fF, on two nets (r016: 71, 17) | 1f3d19c, r021 | open |
-| IR drop, power | 3 % | 0.273 % and 0.267 %; 130.2 mW at tt (estimates) | 1f3d19c, r021 | met |
-| DRC, LVS | 0 | pass, pass | 1f3d19c, r021 | met |
-| Hand-off views checked as a macro | every port timed, abstract routed | pass | 1f3d19c, r021 | met |
+| Branch-symbol period | 1,372 cycles | 1,371 | 4a3af8f, r028 | met |
+| Deskew latency | 8 cycles | 7 measured, 8 with random capture delay | 4a3af8f, r028; 0b9ac76, r011 | met |
+| Coverage, mutants | sign-off bars | pass | 4a3af8f, r028 | met |
+| Cells | about 40,000, ceiling 80,000 | 46,877 | 4a3af8f, r028 | met |
+| Outline, die area | 1.58 to 1.62, 5,545,000 to 5,657,000 um2 | 1.593, 5,638,000 um2 | 4a3af8f, r028 | met |
+| Starting utilization | 46 % | 46.00 % | 4a3af8f, r028 | met |
+| Global-route overflow, router violations, antennas | 0 | 0, 0, 0 | 4a3af8f, r028 | met |
+| Setup in both modes at ss and ff (E1) | 0 | +0.460 ns | 4a3af8f, r028 | met |
+| Hold in both modes at ss and ff (E1) | 0 | +0.079 ns | 4a3af8f, r028 | met |
+| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.898-3.421 ns, 0.524 ns (ff 1.072-1.269 ns, 0.196 ns; r021: 2.933-3.549 ns, 0.617 ns) | 4a3af8f, r028 | met |
+| Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 2.084 ns, at most 0.481 ns | 4a3af8f, r028 | met |
+| pclk insertion at ss | 4.0 ns | 1.196 ns | 4a3af8f, r028 | met |
+| Port-register skew | 0.5 ns | 0.297 ns at ss | 4a3af8f, r028 | met |
+| Clock-pin slew at tt | 150 ps | 137.59 ps, none over (r016: 156.25 ps on 6 pins) | 4a3af8f, r028 | met |
+| Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 8 buses within at both corners, worst 0.701 ns and 1.438 ns | 4a3af8f, r028 | met |
+| Scan flush through 16 chains | every flop in order | 16 chains, 11,368 flops pass | 4a3af8f, r028 | met |
+| Scan capture, one domain at a time | held domains unchanged, captures equal a zero-delay run | every domain at ss and ff pass, 18 of 18 checks | 4a3af8f, r028 | met |
+| Four-state run, control outputs known after reset | none unknown | 1,588 checks, none unknown | 4a3af8f, r028 | met |
+| Slew, capacitance at ss | none over | 25 pins at up to 1.503 ns, 1 pin at 141.5 fF, on one net (r021: 13 and 1 on two nets); none with ee56760 on r028's ECO database (r029) | 4a3af8f, r028 | open |
+| IR drop, power | 3 % | 0.276 % and 0.276 % (4.96 and 4.97 mV); 130.0 mW at tt (estimates) | 4a3af8f, r028 | met |
+| DRC, LVS | 0 | pass, pass | 4a3af8f, r028 | met |
+| Hand-off views checked as a macro | every port timed, abstract routed | pass | 4a3af8f, r028 | met |
 
-Run r021 made every figure above from one `make signoff` of commit 1f3d19c,
-except the two scan rows, whose benches stopped on a resized flop in that
-run and were run again on the same build with commit a2a509f;
-`runs/runs.rst` lists every run.
+Run r028 made every figure above that names it, from one `make signoff` of
+commit 4a3af8f, except the scan capture row, which `make scan-capture` gave on the same
+build, and the clock-pin slew at tt, which the sign-off command's clocks
+group measured there, since the project's typical clock report stopped on
+an empty make variable (mended in commit 8edcfdc). `runs/runs.rst` lists
+every run.
 
 ## Running
 
@@ -95,7 +97,7 @@ two cores.
 checks on the final layout: `gray-bus` and `clock-report` with the sign-off
 parasitics, `check-floorplan`, `scan-sim`, `four-state` and `views-check`,
 which times the hand-off timing models against the flat layout and routes to
-the abstract as a macro. It takes about four and a half hours on eight cores.
+the abstract as a macro. It takes about four hours on eight cores.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the run's figures.
 `make sync-delay-sweep` runs the testbench with a random capture delay at
 every synchronizer (about 6 minutes), and `make pin-table` writes the pin
