@@ -31,7 +31,9 @@ at tt, which stopped under make on an empty variable in runs r021 and r028.
 
 **Release 1.0, not signed off.** Version 1.0 is commit 4a3af8f with the
 records of run r028. It is not signed off: the electrical miss above stays
-open in `signoff/pending` with its figure and cause.
+open, and `signoff/pending` keeps it under `full_signoff` with its figure
+and cause. Its row for the sign-off command is removed, so that the next
+full run judges the fix.
 
 **RTL freeze.** The RTL is frozen at commit ddd182e; since then only the
 assertion `step_outside_slot_gap` (design review S5) was added, which
