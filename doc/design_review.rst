@@ -114,8 +114,8 @@ run that covers it. A covering entry names a run only once that run exists.
        at ss. The project's own H-tree (run r007): 2.33 to 4.54 ns and 2.20 ns
        at ss with extracted parasitics, over both caps. After the balanced
        H-tree, the routed balance in the ECO and first-level buffers on the
-       side facing their branches, full run r028 gives 2.898 to 3.421 ns and
-       0.524 ns of skew at ss with the sign-off parasitics, within both caps.
+       side facing their branches, full run r031 gives 2.898 to 3.421 ns and
+       0.523 ns of skew at ss with the sign-off parasitics, within both caps.
        Lane clocks and ``pclk`` meet theirs.
    * - S1
      - With the carrier at DC, the 12 subcarriers lie at odd multiples of
@@ -148,7 +148,7 @@ run that covers it. A covering entry names a run only once that run exists.
        The held domains unload unchanged and every captured flop equals the
        zero-delay result (18 of 18). Capturing all six clocks at once fails
        at ff in six first synchronizer stages. The run's verdict failed on an
-       SDF header line at ff, since mended. On the layout of run r028 every
+       SDF header line at ff, since mended. On the layout of run r031 every
        domain captured alone passes again (18 of 18).
    * - S4
      - At six samples of skew plus most of a sample of phase and uneven pointer

@@ -4,7 +4,7 @@ Integration notes
 ``molasse_evm`` is a flat hard block with eight SRAM macros, signal routing on
 met1 to met4 and its power grid on met4 and met5. These notes tell you what
 the chip around it must provide. A figure that comes from a run is marked
-with that run. The figures come from run r028, the full run of the
+with that run. The figures come from run r031, the full run of the
 released layout.
 
 Pins
@@ -34,7 +34,7 @@ analysis fed the supplies there and nowhere else, so its figures hold only
 when every strap is fed at both ends. Met5 between the straps is free for
 your routing, and li1 to met4 are blocked over the whole block.
 
-The sustained workload of the testbench draws 130.0 mW at tt (run r028),
+The sustained workload of the testbench draws 130.0 mW at tt (run r031),
 about 72 mA from the 1.8 V supply. The analysis counts 5 mW for each SRAM
 macro, as the specification sets, so this figure and the IR drop below are
 estimates.
@@ -46,7 +46,7 @@ strap ends held at 1.8 V, and the rest of the 54 mV is left to your grid.
 
 ======== ======================= =================================
 Rail     Block, strap ends to    Left to the chip grid, supply to
-         cells (run r028)        strap ends (run r028)
+         cells (run r031)        strap ends (run r031)
 ======== ======================= =================================
 ``VDD``  4.96 mV (0.276 %)       49.04 mV (2.724 %)
 ``VSS``  4.97 mV (0.276 %)       49.03 mV (2.724 %)
@@ -68,25 +68,25 @@ models state them (``min_clock_tree_path`` and ``max_clock_tree_path``). The
 shift models carry the same delays. The cap is the specification's, at ss.
 
 ========== ======== ================ ================ ================
-\          \        Run r028, shortest to longest, in ns
+\          \        Run r031, shortest to longest, in ns
 ---------- -------- --------------------------------------------------
 Clock      Cap (ns) ss               tt               ff
 ========== ======== ================ ================ ================
-core_clk   3.5      2.534 to 3.029   1.409 to 1.699   0.934 to 1.120
+core_clk   3.5      2.534 to 3.029   1.409 to 1.699   0.935 to 1.120
 lck0       3.0      1.351 to 1.725   0.743 to 0.956   0.498 to 0.632
-lck1       3.0      1.296 to 1.750   0.715 to 0.970   0.476 to 0.644
+lck1       3.0      1.296 to 1.750   0.715 to 0.969   0.476 to 0.644
 lck2       3.0      1.273 to 1.703   0.704 to 0.964   0.470 to 0.643
-lck3       3.0      1.315 to 1.675   0.723 to 0.925   0.484 to 0.611
+lck3       3.0      1.315 to 1.675   0.724 to 0.925   0.484 to 0.611
 pclk       4.0      0.853 to 0.916   0.483 to 0.523   0.329 to 0.356
 ========== ======== ================ ================ ================
 
 These figures were read from the timing models that ``make views`` wrote
-from the layout of run r028. The caps themselves are judged by the block's
+from the layout of run r031. The caps themselves are judged by the block's
 own clock report, which adds the 5 % late derate and a ``buf_4`` at each
 clock pin. On the same layout that report gave ``core_clk`` 2.898 to
 3.421 ns at ss, within its 3.5 ns cap, and the lane clocks at most
-2.084 ns. With the same derate the mean arrival at the ``core_clk``
-registers is 2.980 ns at ss, 1.681 ns at tt and 1.108 ns at ff (the sign-off
+2.083 ns. With the same derate the mean arrival at the ``core_clk``
+registers is 2.981 ns at ss, 1.681 ns at tt and 1.108 ns at ff (the sign-off
 command's clocks group).
 
 The lane inputs are timed against the lane clock at the block's pin, with an
@@ -105,7 +105,7 @@ Your interface registers on ``core_clk`` and ``pclk`` meet these budgets when
 your tree clocks them that much after the block's clock pin, which is what a
 tree does when it balances the pin by the model's own insertion delay. If
 your tree treats the block's clock pin as an ordinary sink, the block's
-registers switch about 2.98 ns after yours on ``core_clk`` at ss (run r028).
+registers switch about 2.98 ns after yours on ``core_clk`` at ss (run r031).
 Your registers that capture the stream then lose that time from the
 13.02 ns cycle, and the block's stream inputs need that much more hold.
 
@@ -198,7 +198,7 @@ of run r008 all 18 checks passed, and a capture with all six clock ports
 pulsed together failed at ff in six first synchronizer stages of the lane
 buffers, which is the race described above. That run's verdict failed on a
 header line of the ff delay file, which has been mended since. On the
-layout of run r028 every domain, captured alone at ss and ff, passed
+layout of run r031 every domain, captured alone at ss and ff, passed
 (18 of 18 checks). The simultaneous capture was not run again on that
 layout.
 
@@ -261,7 +261,7 @@ The models have no combinational arc, and every port path starts or ends at
 a register. Their slack agrees with the flat layout's within 2 % of the
 clock period everywhere but in input setup. At ss they give up to 0.61 ns
 more setup slack at ``axis_tready``, 0.58 ns at the scan inputs and 0.45 ns
-at the APB inputs than the flat layout (run r028), so keep that much setup
+at the APB inputs than the flat layout (run r031), so keep that much setup
 margin at those inputs.
 
 ``make views-check`` checks the views as you will use them. It times each

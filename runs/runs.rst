@@ -6,7 +6,7 @@ Every run that decided something, newest last. Slack figures are at ss
 macros have a typical view only, so every timing figure is an estimate.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/molasse_evm.toml --record``) and holds the figures of run r028's
+signoff/molasse_evm.toml --record``) and holds the figures of run r031's
 layout, against which the record check holds every later full run.
 
 .. list-table::
@@ -386,8 +386,9 @@ layout, against which the record check holds every later full run.
    * - r030 ECO
      - 8edcfdc
      - the whole ECO stage, both passes, on a copy of run r028's routed
-       database, then the flow's extraction; no pin over a limit; no
-       finish or sign-off
+       database, then the flow's extraction; no pin over a limit; then, at
+       1b7ee57, the finishing stage and the sign-off command's parasitics,
+       slack, clocks and electrical groups, which all passed
      - 46,877
      - +0.45 in the ECO
      - 0
@@ -396,3 +397,30 @@ layout, against which the record check holds every later full run.
      - router 0
      - same layout as r028 before the ECO
      - ``r028_final_run.rst``
+   * - r031 signoff
+     - 1b7ee57
+     - one ``make signoff`` from a clean clone through every stage, the ECO,
+       GDS, views, the sign-off command and the project's checks, with
+       ``make scan-capture`` on the same build; SIGNOFF PASS, 30 passed, and
+       every project check passed
+     - 46,877
+     - +0.451
+     - 0
+     - +0.079
+     - 0
+     - router 0, DRC and LVS pass
+     - 46.0 % of 5.54 mm2 at the start
+     - ``r031_final_run.rst``
+   * - r031 release
+     - ca402ef
+     - ``signoff run --release`` on run r031's clone and build, with
+       ``signoff/pending`` cleared and ``runs/signoff.csv`` renewed from
+       r031; SIGNOFF PASS, 31 passed, record 18 of 18; release 1.0
+     - 46,877
+     - +0.451
+     - 0
+     - +0.079
+     - 0
+     - router 0, DRC and LVS pass
+     - same layout as r031
+     - ``r031_final_run.rst``

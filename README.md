@@ -9,31 +9,23 @@ PRB, transformed by a 128-point FFT, tracked, equalized and scored. Equalized
 points and EVM sums leave on a 32-bit AXI4-Stream, and configuration uses
 APB3. The block holds about 45,000 cells and eight SRAM macros.
 
-![Routed layout of run r028, commit 4a3af8f: SRAM macros blue, cells coloured by unit, pin groups on the south and west edges](doc/images/layout.png)
+![Routed layout of run r031, commit 1b7ee57: SRAM macros blue, cells coloured by unit, pin groups on the south and west edges](doc/images/layout.png)
 
-**Status: not signed off.** Run r028, one uninterrupted `make signoff` of
-commit 4a3af8f from a clean clone, gave SIGNOFF OPEN: 29 checks passed, and
-electrical is open on one net, at 1.503 ns against its 1.495 ns slew limit
-and 141.5 fF against 140.1 fF, which the ECO's detailed routing lengthened
-after its size-up. Setup and hold are met in both modes at every corner
-(+0.460 ns, +0.079 ns), and the core clock tree now meets its limits at ss
-(2.898-3.421 ns, 0.524 ns of skew). `runs/r028_final_run.rst` records the
-run. Timing figures rest on the SRAMs' typical-only view and are estimates.
+**Status: signed off.** Run r031, one uninterrupted `make signoff` of commit
+1b7ee57 from a clean clone, gave SIGNOFF PASS with 30 checks passed, and
+every project check passed on the same layout: Gray buses, clock reports at
+ss, tt and ff, floorplan, scan flush, four-state and the hand-off views. The
+scan capture run on the same build passed too. Setup and hold are met in
+both modes at every corner (+0.451 ns, +0.079 ns), and the core clock tree
+reaches its registers between 2.898 and 3.421 ns at ss with 0.523 ns of
+skew. `runs/r031_final_run.rst` records the run. Timing and power figures
+rest on the SRAMs' typical-only view and are estimates.
 
-Since run r028, commit ee56760 adds an electrical pass to the ECO, which
-reads a fresh extraction of the first pass's routes and sizes up every
-driver within 3 % of its own slew or capacitance limit. On r028's ECO
-database (run r029) the sign-off command's electrical group then finds no
-pin over any limit, and the whole ECO stage of commit 8edcfdc on r028's
-routed database (run r030) leaves none with the flow's extraction. It is
-not in a full run yet. Commit 8edcfdc also mends the project's clock report
-at tt, which stopped under make on an empty variable in runs r021 and r028.
-
-**Release 1.0, not signed off.** Version 1.0 is commit 4a3af8f with the
-records of run r028. It is not signed off: the electrical miss above stays
-open, and `signoff/pending` keeps it under `full_signoff` with its figure
-and cause. Its row for the sign-off command is removed, so that the next
-full run judges the fix.
+**Release 1.0, signed off.** Version 1.0 is commit ca402ef. It differs from
+commit 1b7ee57 of run r031 only in `runs/signoff.csv`, renewed from that run,
+and in `signoff/pending`, removed because no item is open. `signoff run
+signoff/molasse_evm.toml --release` on run r031's clone and build gave
+SIGNOFF PASS with 31 checks passed, the record check included.
 
 **RTL freeze.** The RTL is frozen at commit ddd182e; since then only the
 assertion `step_outside_slot_gap` (design review S5) was added, which
@@ -48,37 +40,34 @@ commit.
 
 | Target | Limit | Measured | Commit, run | Status |
 |---|---|---|---|---|
-| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 9 of 9 runs pass, RTL and both netlists | 4a3af8f, r028 | met |
+| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 9 of 9 runs pass, RTL and both netlists | 1b7ee57, r031 | met |
 | Same with a random capture delay at every synchronizer | every packet | 16 of 16 runs as expected | 0b9ac76, r011 | met |
-| Branch-symbol period | 1,372 cycles | 1,371 | 4a3af8f, r028 | met |
-| Deskew latency | 8 cycles | 7 measured, 8 with random capture delay | 4a3af8f, r028; 0b9ac76, r011 | met |
-| Coverage, mutants | sign-off bars | pass | 4a3af8f, r028 | met |
-| Cells | about 40,000, ceiling 80,000 | 46,877 | 4a3af8f, r028 | met |
-| Outline, die area | 1.58 to 1.62, 5,545,000 to 5,657,000 um2 | 1.593, 5,638,000 um2 | 4a3af8f, r028 | met |
-| Starting utilization | 46 % | 46.00 % | 4a3af8f, r028 | met |
-| Global-route overflow, router violations, antennas | 0 | 0, 0, 0 | 4a3af8f, r028 | met |
-| Setup in both modes at ss and ff (E1) | 0 | +0.460 ns | 4a3af8f, r028 | met |
-| Hold in both modes at ss and ff (E1) | 0 | +0.079 ns | 4a3af8f, r028 | met |
-| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.898-3.421 ns, 0.524 ns (ff 1.072-1.269 ns, 0.196 ns; r021: 2.933-3.549 ns, 0.617 ns) | 4a3af8f, r028 | met |
-| Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 2.084 ns, at most 0.481 ns | 4a3af8f, r028 | met |
-| pclk insertion at ss | 4.0 ns | 1.196 ns | 4a3af8f, r028 | met |
-| Port-register skew | 0.5 ns | 0.297 ns at ss | 4a3af8f, r028 | met |
-| Clock-pin slew at tt | 150 ps | 137.59 ps, none over (r016: 156.25 ps on 6 pins) | 4a3af8f, r028 | met |
-| Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 8 buses within at both corners, worst 0.701 ns and 1.438 ns | 4a3af8f, r028 | met |
-| Scan flush through 16 chains | every flop in order | 16 chains, 11,368 flops pass | 4a3af8f, r028 | met |
-| Scan capture, one domain at a time | held domains unchanged, captures equal a zero-delay run | every domain at ss and ff pass, 18 of 18 checks | 4a3af8f, r028 | met |
-| Four-state run, control outputs known after reset | none unknown | 1,588 checks, none unknown | 4a3af8f, r028 | met |
-| Slew, capacitance at ss | none over | 25 pins at up to 1.503 ns, 1 pin at 141.5 fF, on one net (r021: 13 and 1 on two nets); none with ee56760 on r028's ECO database (r029) | 4a3af8f, r028 | open |
-| IR drop, power | 3 % | 0.276 % and 0.276 % (4.96 and 4.97 mV); 130.0 mW at tt (estimates) | 4a3af8f, r028 | met |
-| DRC, LVS | 0 | pass, pass | 4a3af8f, r028 | met |
-| Hand-off views checked as a macro | every port timed, abstract routed | pass | 4a3af8f, r028 | met |
+| Branch-symbol period | 1,372 cycles | 1,371 | 1b7ee57, r031 | met |
+| Deskew latency | 8 cycles | 7 measured, 8 with random capture delay | 1b7ee57, r031; 0b9ac76, r011 | met |
+| Coverage, mutants | sign-off bars | pass; 4 survivors, listed with their reasons in the run record | 1b7ee57, r031 | met |
+| Cells | about 40,000, ceiling 80,000 | 46,877 | 1b7ee57, r031 | met |
+| Outline, die area | 1.58 to 1.62, 5,545,000 to 5,657,000 um2 | 1.593, 5,638,000 um2 | 1b7ee57, r031 | met |
+| Starting utilization | 46 % | 46.00 % | 1b7ee57, r031 | met |
+| Global-route overflow, router violations, antennas | 0 | 0, 0, 0 | 1b7ee57, r031 | met |
+| Setup in both modes at ss and ff (E1) | 0 | +0.451 ns | 1b7ee57, r031 | met |
+| Hold in both modes at ss and ff (E1) | 0 | +0.079 ns | 1b7ee57, r031 | met |
+| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.898-3.421 ns, 0.523 ns (ff 1.073-1.269 ns, 0.196 ns; r021: 2.933-3.549 ns, 0.617 ns) | 1b7ee57, r031 | met |
+| Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 2.083 ns, at most 0.480 ns | 1b7ee57, r031 | met |
+| pclk insertion at ss | 4.0 ns | 1.196 ns | 1b7ee57, r031 | met |
+| Port-register skew | 0.5 ns | 0.296 ns at ss | 1b7ee57, r031 | met |
+| Clock-pin slew at tt | 150 ps | 137.6 ps, none over (r016: 156.25 ps on 6 pins) | 1b7ee57, r031 | met |
+| Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 8 buses within at both corners, worst 0.699 ns and 1.438 ns | 1b7ee57, r031 | met |
+| Scan flush through 16 chains | every flop in order | 16 chains, 11,368 flops pass | 1b7ee57, r031 | met |
+| Scan capture, one domain at a time | held domains unchanged, captures equal a zero-delay run | every domain at ss and ff pass, 18 of 18 checks | 1b7ee57, r031 | met |
+| Four-state run, control outputs known after reset | none unknown | 1,588 checks, none unknown | 1b7ee57, r031 | met |
+| Slew, capacitance at ss | none over | none over; nearest 19.11 of 20.15 fF (r028: 25 pins and 1 on one net) | 1b7ee57, r031 | met |
+| IR drop, power | 3 % | 0.276 % and 0.276 % (4.96 and 4.97 mV); 130.0 mW at tt (estimates) | 1b7ee57, r031 | met |
+| DRC, LVS | 0 | pass, pass | 1b7ee57, r031 | met |
+| Hand-off views checked as a macro | every port timed, abstract routed | pass | 1b7ee57, r031 | met |
 
-Run r028 made every figure above that names it, from one `make signoff` of
-commit 4a3af8f, except the scan capture row, which `make scan-capture` gave on the same
-build, and the clock-pin slew at tt, which the sign-off command's clocks
-group measured there, since the project's typical clock report stopped on
-an empty make variable (mended in commit 8edcfdc). `runs/runs.rst` lists
-every run.
+Run r031 made every figure above that names it, from one `make signoff` of
+commit 1b7ee57, except the scan capture row, which `make scan-capture` gave
+on the same build. `runs/runs.rst` lists every run.
 
 ## Running
 
@@ -129,6 +118,6 @@ The project needs these installed tools, and copies none of their files:
 | `constraints/` | SDC for the `func` and `shift` modes, crossings |
 | `flow/` | Tcl flow, one file per stage |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
