@@ -14,9 +14,9 @@ typical view only, so every timing figure is an estimate. The verdict::
 Every group of the sign-off command passed. The lock check compared the
 project's limits with the locked ones and passed. The record check was not
 applicable because the run renewed ``runs/signoff.csv``; the release run
-below compared the figures with it. The three not-applicable groups have
-nothing to judge: the configuration freezes nothing, lists no rebuilt view
-and has no hardened partition.
+below compared the figures with it. The other three had nothing to judge,
+because the configuration freezes nothing, lists no rebuilt view and has no
+hardened partition.
 
 Commit 1b7ee57 differs from commit 8edcfdc only in the README, the
 documents, ``runs/`` and ``signoff/pending``, from which it removes the
