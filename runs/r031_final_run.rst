@@ -184,6 +184,17 @@ Gray buses, four-state              pass, pass              pass, pass
 Scan flush, scan capture            pass, pass              pass, pass
 =================================== ======================= =======================
 
+An RTL run of the testbench that starts from random register values
+(Verilator's ``+verilator+rand+reset+1``) stops at 7 ns on the assertion
+``events_never_collide`` of the stream output. The core reset port is low
+from time 0 with no falling edge, so the asynchronous reset is not applied
+before the first core edge, and a random second stage of the reset
+synchronizer leaves the assertion enabled in that window. The sign-off
+bench starts without random values and the mutant runs have no assertions,
+so neither is affected. The testbench's own random start state, reached by
+running traffic before every reset is asserted, is not affected either. The
+assertion is unchanged and this stays listed here.
+
 What was not run
 ----------------
 
