@@ -69,7 +69,7 @@ Registers
 ============ ================= ==== ============== =============================================
 Offset       Name              Type Reset          Description
 ============ ================= ==== ============== =============================================
-0x000        ``ID``            RO   0x4D45_0100    block identifier and version
+0x000        ``ID``            RO   0x4D45_0101    block code and release, below
 0x004        ``CONTROL``       RW   0x0000_0000    bit 0 ``enable``, bit 1 ``leak_adapt``,
                                                    bit 2 ``timing_track``
 0x008        ``STATUS``        W1C  0x0000_0000    sticky events and live state, below
@@ -80,12 +80,25 @@ Offset       Name              Type Reset          Description
 0x014        ``PILOT_PATTERN`` RW   0x0000_0000    bits 15:0, two sign bits per pilot
 0x018        ``GAIN_INIT``     RW   0x4000_0000    initial gain, real part in bits 31:16
 0x01C        ``TIMING``        RO   0x0000_0000    byte N is branch N's timing offset ``t``
-0x020        ``DROP_COUNT``    RO   0x0000_0000    bits 15:0, packets dropped, saturating
-0x024        ``INVALID_COUNT`` RO   0x0000_0000    bits 15:0, samples with ``valid`` low,
+0x020        ``DROP_COUNT``    WC   0x0000_0000    bits 15:0, packets dropped, saturating
+0x024        ``INVALID_COUNT`` WC   0x0000_0000    bits 15:0, samples with ``valid`` low,
                                                    saturating
 0x400-0x7FC  ``LEAK_MEMORY``   RW   undefined      word ``(offset - 0x400) / 4`` of the leakage
                                                    memory
 ============ ================= ==== ============== =============================================
+
+Type WC means that any write clears the register. The write data is ignored,
+and the access ends without an error.
+
+``ID`` fields:
+
+===== ============= ======= ==================================================
+Bits  Name          Value   Meaning
+===== ============= ======= ==================================================
+31:16 ``code``      0x4D45  block code, ASCII ``ME``
+15:8  ``major``     0x01    major release
+7:0   ``minor``     0x01    minor release, 1 for release 1.1
+===== ============= ======= ==================================================
 
 ``STATUS`` bits:
 
@@ -115,6 +128,12 @@ Meeting requests
 
 * A write to ``STATUS`` and an event in the same cycle: the event wins, so the
   bit stays set.
+* A write to ``DROP_COUNT`` or ``INVALID_COUNT`` and a counted event in the
+  same core cycle: the counter is cleared and the event is counted, so it
+  reads 1 afterwards. No event is lost across a clear.
+* A write to ``DROP_COUNT`` or ``INVALID_COUNT`` while the core is in reset
+  ends with ``apb_pslverr``, like every access then, and the counter stays at
+  its reset value of zero.
 * An APB access to ``LEAK_MEMORY`` and the tracker: the tracker owns the memory
   while it works on a branch-symbol. The APB access is served in the first
   cycle in which the tracker is idle, so it never falls between the tracker's
@@ -166,3 +185,10 @@ is held but not yet written. Up to three events can wait, which covers a
 loss, an acquisition and a second loss within one packet time.
 The symbol packet of branch ``b``, symbol 13, is directly followed by branch
 ``b``'s EVM packet.
+
+Release 1.0
+-----------
+
+Release 1.0 differs from release 1.1 only in these registers. Its ``ID``
+reads 0x4D45_0100. Its ``DROP_COUNT`` and ``INVALID_COUNT`` are read-only: a
+write to them is ignored without an error, and only a core reset clears them.
