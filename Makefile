@@ -4,19 +4,46 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-BUILD   := build/flow
 THREADS := 8
 export TMPDIR ?= /tmp
 export TERM ?= dumb
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Release 1.0 is built from the RTL. Release 1.1 is an ECO on release 1.0's
+# final database: its RTL and testbench are the patches in eco/ applied to a
+# copy of rtl/ and tb/, and its build folder is build/eco.
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.0)
+BUILD       := build/flow
+VIEWS       := build/views
+DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/molasse_evm.toml
+SIGNOFF_NAME   := molasse_evm
+SOURCE      := .
+ECO_CLOCKS  := balance
+ECO_NAMES   := eco
+else ifeq ($(RELEASE),1.1)
+BUILD       := build/eco
+VIEWS       := build/eco/views
+DESIGN_JSON := designs/molasse_evm_eco.json
+SIGNOFF_CONFIG := signoff/molasse_evm_eco.toml
+SIGNOFF_NAME   := molasse_evm-eco
+SOURCE      := $(BUILD)/src
+ECO_CLOCKS  := keep
+ECO_NAMES   := eco_1v1
+else
+$(error RELEASE is $(RELEASE), not 1.0 or 1.1)
+endif
+RELEASED := build/flow
+KIT_DIR  := $(RELEASED)/kit
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export RTL_FILES
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 COMMON   := flow/config.tcl flow/common.tcl
 SDC      := constraints/func.sdc constraints/crossings.sdc
 SRAMS    := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
-KIT      := $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef $(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)
+KIT      := $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef $(KIT_DIR)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: all kit synth floorplan pdn place cts groute route eco finish gds views check-floorplan early clock-report gray-bus scan-sim scan-capture four-state picture signoff ci-flow clean FORCE
 
@@ -44,21 +71,30 @@ $(BUILD)/stamps/$(1).hash: $(2) FORCE | $(BUILD)/stamps
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "make: inputs of $(1) changed"; fi
 endef
 
-$(eval $(call stamp,kit,flow/kit.tcl flow/config.tcl))
+ifneq ($(RELEASED),$(BUILD))
+$(RELEASED)/stamps:
+	mkdir -p $@
+endif
+
+$(RELEASED)/stamps/kit.hash: flow/kit.tcl flow/config.tcl FORCE | $(RELEASED)/stamps
+	@sha256sum flow/kit.tcl flow/config.tcl | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of kit changed"; fi
 $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/config.tcl))
+
+$(KIT) &: $(RELEASED)/stamps/kit.hash
+	tclsh flow/kit.tcl
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth.hash | $(BUILD)/logs $(BUILD)/reports
+	SYNTH_NETLIST=$@ REPORT_DIR=$(BUILD)/reports yosys -c flow/synth.tcl 2>&1 | tee $(BUILD)/logs/1_synth.log > /dev/null
+	@cat $(BUILD)/reports/synth_units.rpt
+
+ifeq ($(RELEASE),1.0)
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(KIT) flow/floorplan.tcl flow/scan.tcl $(COMMON) $(SDC)))
 $(eval $(call stamp,pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(COMMON) $(SDC)))
 $(eval $(call stamp,place,$(BUILD)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
 $(eval $(call stamp,cts,$(BUILD)/4_place.odb flow/cts.tcl flow/clock_tree.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
 $(eval $(call stamp,groute,$(BUILD)/5_cts.odb flow/groute.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
 $(eval $(call stamp,route,$(BUILD)/6_groute.odb flow/route.tcl flow/check_stage.tcl $(COMMON) $(SDC)))
-
-$(KIT) &: $(BUILD)/stamps/kit.hash
-	tclsh flow/kit.tcl
-
-$(BUILD)/1_synth.v: $(BUILD)/stamps/synth.hash | $(BUILD)/logs $(BUILD)/reports
-	SYNTH_NETLIST=$@ REPORT_DIR=$(BUILD)/reports yosys -c flow/synth.tcl 2>&1 | tee $(BUILD)/logs/1_synth.log > /dev/null
-	@cat $(BUILD)/reports/synth_units.rpt
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan.hash | $(BUILD)/logs
 	SYNTH_NETLIST=$(BUILD)/1_synth.v STAGE_ODB=$@ $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
@@ -81,10 +117,45 @@ $(BUILD)/6_groute.odb: $(BUILD)/stamps/groute.hash | $(BUILD)/logs $(BUILD)/repo
 $(BUILD)/7_route.odb: $(BUILD)/stamps/route.hash | $(BUILD)/logs $(BUILD)/reports
 	PREVIOUS_ODB=$(BUILD)/6_groute.odb STAGE_ODB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/7_route.log
 	STAGE_ODB=$@ $(OPENROAD) flow/check_stage.tcl 2>&1 | tee -a $(BUILD)/logs/7_route.log
+endif
+
+# Release 1.1: the patched copy of the RTL and testbench, the registers and
+# gates whose input cones changed, and those cones copied into release
+# 1.0's final database and routed. The later stages are release 1.0's.
+ifeq ($(RELEASE),1.1)
+ECO_PATCHES  := $(sort $(wildcard eco/counter_clear/*.patch))
+RELEASED_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SOURCE_FILES := $(RTL_FILES) $(addprefix $(SOURCE)/,$(wildcard tb/*))
+LIBERTY_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+$(eval $(call stamp,source,$(ECO_PATCHES) $(RELEASED_RTL) $(wildcard tb/*)))
+$(eval $(call stamp,cones,$(RELEASED)/1_synth.v $(BUILD)/1_synth.v flow/eco_cones.py))
+$(eval $(call stamp,patch,$(RELEASED)/final.odb $(BUILD)/cones.json flow/eco_patch.tcl $(COMMON) $(SDC)))
+
+.PHONY: eco-source
+eco-source: $(SOURCE_FILES)
+
+$(SOURCE_FILES) &: $(BUILD)/stamps/source.hash
+	rm -rf $(SOURCE)
+	mkdir -p $(SOURCE)
+	cp -r rtl tb $(SOURCE)/
+	for patch in $(ECO_PATCHES); do echo "make: applying $$patch"; patch -p1 -s -d $(SOURCE) < $$patch || exit 1; done
+
+$(BUILD)/cones.json: $(BUILD)/stamps/cones.hash | $(BUILD)/logs
+	python3 flow/eco_cones.py --old $(RELEASED)/1_synth.v --new $(BUILD)/1_synth.v \
+	  --liberty $(LIBERTY_SLOW) $(filter %.lib,$(KIT)) --work $(BUILD)/cones --out $@ 2>&1 | tee $(BUILD)/logs/7_cones.log
+
+$(BUILD)/7_route.odb: $(BUILD)/stamps/patch.hash | $(BUILD)/logs $(BUILD)/reports
+	PREVIOUS_ODB=$(RELEASED)/final.odb ECO_CONES=$(BUILD)/cones.json STAGE_ODB=$@ REPORT_DIR=$(BUILD)/reports \
+	  $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(BUILD)/logs/7_patch.log
+	STAGE_ODB=$@ $(OPENROAD) flow/check_stage.tcl 2>&1 | tee -a $(BUILD)/logs/7_patch.log
+
+$(RELEASED)/final.odb:
+	$(MAKE) RELEASE=1.0 finish
+endif
 
 # Checks on the placed database
 FLOORPLAN_ODB ?= $(BUILD)/4_place.odb
-STARTING_ODB  ?= $(BUILD)/2_floorplan.odb
+STARTING_ODB  ?= $(RELEASED)/2_floorplan.odb
 check-floorplan: $(FLOORPLAN_ODB) $(STARTING_ODB)
 	FLOORPLAN_ODB=$(FLOORPLAN_ODB) STARTING_ODB=$(STARTING_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -131,10 +202,10 @@ ci-flow: $(BUILD)/4_place.odb
 # from the database that it reads.
 $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco.hash | $(BUILD)/logs $(BUILD)/reports
 	EXTRACT_ODB=$(BUILD)/7_route.odb SPEF_PREFIX=$(BUILD)/reports/route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/8_eco.log
-	ECO_PASS=timing PREVIOUS_ODB=$(BUILD)/7_route.odb STAGE_ODB=$(BUILD)/8_eco_timing.odb SPEF_PREFIX=$(BUILD)/reports/route \
+	ECO_PASS=timing ECO_CLOCKS=$(ECO_CLOCKS) ECO_NAMES=$(ECO_NAMES) PREVIOUS_ODB=$(BUILD)/7_route.odb STAGE_ODB=$(BUILD)/8_eco_timing.odb SPEF_PREFIX=$(BUILD)/reports/route \
 	  REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/8_eco.log
 	EXTRACT_ODB=$(BUILD)/8_eco_timing.odb SPEF_PREFIX=$(BUILD)/reports/eco_timing $(OPENROAD) flow/extract.tcl 2>&1 | tee -a $(BUILD)/logs/8_eco.log
-	ECO_PASS=electrical PREVIOUS_ODB=$(BUILD)/8_eco_timing.odb STAGE_ODB=$@ SPEF_PREFIX=$(BUILD)/reports/eco_timing \
+	ECO_PASS=electrical ECO_CLOCKS=$(ECO_CLOCKS) ECO_NAMES=$(ECO_NAMES) PREVIOUS_ODB=$(BUILD)/8_eco_timing.odb STAGE_ODB=$@ SPEF_PREFIX=$(BUILD)/reports/eco_timing \
 	  REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/8_eco.log
 	EXTRACT_ODB=$@ SPEF_PREFIX=$(BUILD)/reports/eco $(OPENROAD) flow/extract.tcl 2>&1 | tee -a $(BUILD)/logs/8_eco.log
 	REPORT_ODB=$@ SPEF_PREFIX=$(BUILD)/reports/eco REPORT_FILE=$(BUILD)/reports/eco_setup.rpt \
@@ -144,7 +215,6 @@ $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco.hash | $(BUILD)/logs $(BUILD)/reports
 # Finishing, stream and hand-off views
 PYTHON_EXE ?= python3
 PLATFORM   := $(FLOW_HOME)/platforms/sky130hd
-VIEWS      := build/views
 CORNERS    := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SHIFT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 STREAM_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(KIT))
@@ -189,7 +259,7 @@ $(VIEW_FILES) &: $(BUILD)/stamps/views.hash | $(BUILD)/logs
 # timed with its hand-off constraints at ss and ff beside the flat layout
 # with its parasitics, and at tt alone. The abstract is placed and routed to
 # as a macro in a top of its own. Run after make views.
-VIEWS_CHECK := build/views_check
+VIEWS_CHECK := $(VIEWS)_check
 
 .PHONY: views-check
 views-check:
@@ -219,8 +289,8 @@ views-check:
 # The chain files come from the stitching at placement and hold for every
 # later stage of the same run.
 SCAN_ODB    ?= $(BUILD)/final.odb
-SCAN_CHAINS ?= $(BUILD)/reports
-SCAN_RUN    := build/scan/$(basename $(notdir $(SCAN_ODB)))
+SCAN_CHAINS ?= $(RELEASED)/reports
+SCAN_RUN    := build/scan/$(RELEASE)
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 scan-sim:
@@ -242,7 +312,7 @@ scan-sim:
 # SCAN_CAPTURE_ARGS="--capture all-clocks --limit 1 --corners ff_n40C_1v95"
 # for the simultaneous capture, which must fail.
 SCAN_SPEF         ?= $(SIGNOFF_SPEF)
-SCAN_CAPTURE      := build/scan_capture/$(basename $(notdir $(SCAN_ODB)))
+SCAN_CAPTURE      := build/scan_capture/$(RELEASE)
 CAPTURE_CORNERS   := ss_100C_1v60 ff_n40C_1v95
 CAPTURE_JOBS      ?= 3
 SCAN_CAPTURE_ARGS ?=
@@ -265,7 +335,7 @@ scan-capture:
 # Four-state simulation of the RTL from unknown state through every reset.
 # The SRAM models are copied with their messages off and their array
 # declared ahead of its first use, which Icarus needs.
-FOUR_STATE := build/four_state
+FOUR_STATE := build/four_state/$(RELEASE)
 
 four-state:
 	mkdir -p $(FOUR_STATE)
@@ -277,7 +347,7 @@ four-state:
 	done
 	iverilog -g2012 -gno-assertions -DFUNCTIONAL -DUNIT_DELAY= -s four_state_tb -o $(FOUR_STATE)/four_state.vvp \
 	  $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(foreach sram,$(SRAMS),$(FOUR_STATE)/$(sram).v) \
-	  $(RTL_FILES) tb/four_state_tb.sv 2>&1 | { grep -v 'constant selects in always_' || true; }
+	  $(RTL_FILES) $(SOURCE)/tb/four_state_tb.sv 2>&1 | { grep -v 'constant selects in always_' || true; }
 	vvp -n $(FOUR_STATE)/four_state.vvp | tee $(FOUR_STATE)/four_state.log
 
 # Bench runs with a random capture delay in the first stage of every
@@ -285,8 +355,8 @@ four-state:
 # They are the sign-off bench's runs, the widest lane-skew sweep at four more
 # seeds and zero skew at two. The last run captures every change two cycles
 # late and must fail on the deskew latency.
-SYNC_DELAY       := build/sync_delay
-SYNC_DELAY_BENCH := $(shell python3 -c 'import json; print(" ".join("pass:" + ",".join(word.lstrip("+") for word in run.split()) for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+SYNC_DELAY       := build/sync_delay/$(RELEASE)
+SYNC_DELAY_BENCH := $(shell python3 -c 'import json; print(" ".join("pass:" + ",".join(word.lstrip("+") for word in run.split()) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 SYNC_DELAY_WIDE  := test=sweep,case=guardband,skew=6031,phase=99005025
 SYNC_DELAY_ZERO  := test=sweep,case=guardband,skew=0000,phase=00000000
 SYNC_DELAY_RUNS  ?= $(SYNC_DELAY_BENCH) $(foreach seed,2 3 4 5,pass:$(SYNC_DELAY_WIDE),seed=$(seed)) \
@@ -305,9 +375,9 @@ sync-delay-sweep:
 	  --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -I. \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module molasse_evm_tb -Mdir $(SYNC_DELAY)/obj -o sync_delay_bench \
 	  $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(foreach sram,$(SRAMS),$(SYNC_DELAY)/$(sram).v) \
-	  $(subst rtl/sync_2ff.sv,tb/sync_2ff_capture_delay.sv,$(RTL_FILES)) tb/molasse_evm_tb.sv \
+	  $(subst rtl/sync_2ff.sv,tb/sync_2ff_capture_delay.sv,$(RTL_FILES)) $(SOURCE)/tb/molasse_evm_tb.sv \
 	  > $(SYNC_DELAY)/verilator.log 2>&1 || { tail -20 $(SYNC_DELAY)/verilator.log; exit 1; }
-	bash tb/sync_delay_sweep.sh $(SYNC_DELAY)/obj/sync_delay_bench $(SYNC_DELAY) $(SYNC_DELAY_RUNS) \
+	bash $(SOURCE)/tb/sync_delay_sweep.sh $(SYNC_DELAY)/obj/sync_delay_bench $(SYNC_DELAY) $(SYNC_DELAY_RUNS) \
 	  | tee $(SYNC_DELAY)/sync_delay_sweep.log
 
 # Layout picture of the README, from any stage
@@ -319,11 +389,17 @@ picture: $(PICTURE_ODB) | $(BUILD)/reports
 # Full sign-off from the routed database: the sign-off command in every mode
 # and corner, then the project's own checks on the same layout and its
 # extracted parasitics. Every check runs, and the target fails if any did.
-SIGNOFF_SPEF := build/signoff/molasse_evm/parasitics
+# make signoff builds release 1.0, then signs off release 1.0 while it
+# builds the release 1.1 ECO on release 1.0's final database, and then signs
+# off release 1.1. Each release's log is build/signoff_RELEASE.log.
+SIGNOFF_SPEF := build/signoff/$(SIGNOFF_NAME)/parasitics
 SIGNOFF_ARGS ?=
-signoff: $(VIEW_FILES)
+SIGNOFF_JOBS ?= 6
+
+.PHONY: signoff-release
+signoff-release: $(VIEW_FILES)
 	status=0; \
-	signoff run signoff/molasse_evm.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) gray-bus clock-report CHECK_ODB=$(BUILD)/final.odb SPEF_DIR=$(SIGNOFF_SPEF) || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) scan-sim SCAN_ODB=$(BUILD)/final.odb || status=1; \
@@ -331,11 +407,33 @@ signoff: $(VIEW_FILES)
 	$(MAKE) views-check || status=1; \
 	exit $$status
 
-# Checks of every landing
-ci: ci-function ci-model ci-flow
+signoff:
+	$(MAKE) RELEASE=1.0 views
+	status=0; \
+	$(MAKE) RELEASE=1.0 signoff-release > build/signoff_1.0.log 2>&1 & released=$$!; \
+	$(MAKE) RELEASE=1.1 views > build/signoff_1.1.log 2>&1 || status=1; \
+	wait $$released || status=1; \
+	cat build/signoff_1.0.log; \
+	$(MAKE) RELEASE=1.1 signoff-release >> build/signoff_1.1.log 2>&1 || status=1; \
+	cat build/signoff_1.1.log; \
+	grep -h '^SIGNOFF' build/signoff_1.0.log build/signoff_1.1.log; \
+	exit $$status
+
+# Checks of every landing: the function checks of both releases side by
+# side, the reference model, and release 1.0's flow through placement
+CI_JOBS ?= 6
+ci:
+	$(MAKE) RELEASE=1.1 eco-source
+	status=0; \
+	$(MAKE) ci-function RELEASE=1.1 > build/ci_function_1.1.log 2>&1 & patched=$$!; \
+	$(MAKE) ci-function RELEASE=1.0 || status=1; \
+	wait $$patched || status=1; \
+	cat build/ci_function_1.1.log; \
+	$(MAKE) ci-model ci-flow || status=1; \
+	exit $$status
 
 ci-function:
-	signoff run signoff/molasse_evm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_$(RELEASE)
 
 ci-model:
 	for name in inband guardband tracking timing; do \

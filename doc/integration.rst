@@ -285,3 +285,32 @@ through an SRAM, so the models' arcs and insertion delays depend on the
 SRAM view only through the load of the SRAM clock pins on the ``core_clk``
 tree. The power and IR drop figures count the specification's 5 mW for
 each macro rather than a figure of the view, so they are estimates as well.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the layout of release 1.0. It changes only what is
+behind the ports, so you can take it into a chip that holds release 1.0 by
+replacing the views that carry logic:
+
+=========================== ==================================================
+View                        Change from release 1.0
+=========================== ==================================================
+``molasse_evm.lef``         none: the same outline, pins and obstructions
+``molasse_evm.gds``         new cells and wires inside the block
+``molasse_evm*.lib``        new arcs' figures, the same pins and arcs
+``molasse_evm*.v``          new gates in the cones of the changed registers
+``molasse_evm_<corner>.spef`` new parasitics
+``*.sdc``                   none
+=========================== ==================================================
+
+``make RELEASE=1.1 views`` writes the views of release 1.1 into
+``build/eco/views``, and ``make views`` still writes those of release 1.0.
+
+Software sees two changes. A write to ``DROP_COUNT`` or ``INVALID_COUNT``
+clears that counter, so you can measure a drop or invalid-sample rate over
+an interval without a core reset. In release 1.0 such a write is ignored.
+``ID`` reads 0x4D45_0101 where release 1.0 reads 0x4D45_0100, so driver
+software can tell the releases apart and clear a counter only on release
+1.1. The interface document gives the rules where a clear meets a counted
+event.

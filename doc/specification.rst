@@ -559,3 +559,90 @@ Total                            40,000      43,831
 most that the filter's schedule of 8 read cycles and 1 write cycle serves.
 The first count is within 10 % of the estimate at 32 taps, so the filter stays at
 32 taps and the estimate of the filter and the FFT is corrected instead.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds two register behaviours to release 1.0 and changes nothing
+else. A write to ``DROP_COUNT`` or ``INVALID_COUNT`` clears that counter, and
+``ID`` reads the new release. The interface document gives the registers.
+The change is made as an ECO on release 1.0's final database, so that the
+floorplan, pins, clock trees and views that the chip has integrated stay as
+they are. Release 1.0's RTL, testbench and scripts are kept unchanged, and
+``make`` still rebuilds its database. The RTL and testbench changes are
+patches in ``eco/counter_clear/``, which ``make RELEASE=1.1`` applies to a
+copy under ``build/eco/src``.
+
+The register file decodes the clearing write in the cycle in which the
+request is in ``DECODE``, which is the cycle of every other register write.
+``invalid_count`` is in the register file and clears there. ``drop_count``
+is in the stream output at the south-east corner, so the clear is a new
+``core_clk`` net, ``drop_clear``, from the decode by the west edge across the
+die. It is a full-cycle path from the request registers to the
+``drop_count`` registers, and the ECO's timing pass buffers it like any long
+net. A counted event in the cycle of the clear is counted after the clear,
+so the counter reads 1. Assertions in both modules check this rule.
+
+Cones
+~~~~~
+
+``flow/eco_cones.py`` reads release 1.0's synthesized netlist and the one of
+the patched RTL, which the released synthesis script makes. It compares the
+input cone of every register, clock gate, macro input and output port by
+structure, and proves the cones that differ in structure with Yosys's
+``equiv_simple``, because synthesis also rebuilds unchanged logic in a
+module whose neighbours changed. The patch of release 1.1 changes 34 cones:
+
+================================== ======= ===================================
+Endpoint                           Inputs  Change
+================================== ======= ===================================
+``u_stream.drop_count[15:0]``      D       cleared by ``drop_clear``
+``u_csr.invalid_count[15:0]``      D       cleared by the write
+``u_csr.u_invalid_gate.u_cell``    GATE    clock enabled by the write
+``u_csr.ack_rdata[0]``             D       ``ID`` bit 0 is now 1
+================================== ======= ===================================
+
+The new netlist holds 167 cells in these cones that have no equal in the
+old netlist: 107 for ``drop_count`` with the decode of ``drop_clear``, 57
+for ``invalid_count`` and its gate, and 29 for the read multiplexer's bit
+0, some of them shared. The rest of each cone reads 28 nets that release
+1.0 already has. In the old netlist, 102 cells feed only the changed
+endpoints. In release 1.0's database these cells are resized, and the
+resizer's buffers and the antenna diodes on their nets go with them.
+
+Estimate
+~~~~~~~~
+
+The estimate below was made from the cone file, before the first ECO run.
+It sets the goals of the ECO's sign-off configuration.
+
+======================= ========== =============================================
+Figure                  Goal       Reason
+======================= ========== =============================================
+Cells added             300        167 cone cells, ties, and the timing pass's
+                                   buffers on ``drop_clear`` and the new nets
+Cells removed           200        102 cells of the old cones, with their
+                                   buffers and diodes (about 1.4 per cell)
+Cells moved             400        release 1.0's timing and electrical ECO
+                                   passes resized about 100 drivers, and
+                                   legalization moves each resized cell
+Nets rerouted           1,200      about 300 nets of the cones, and the 490
+                                   nets that release 1.0's passes rerouted
+======================= ========== =============================================
+
+No flop, port or clock-tree cell is added. The cleared counters keep their
+registers, and the clear only changes what they load: the next value of
+``drop_count`` and ``invalid_count``, and the enable of the existing clock
+gate of ``invalid_count``. ``drop_clear`` is decoded from registers that
+already exist and is used in the same cycle, which the 13.02 ns period
+allows across the die. The ID is a constant. So the scan chains, the
+clock trees and the ports of release 1.0 stay as they are.
+
+The ECO script, ``flow/eco_patch.tcl``, reads release 1.0's final database,
+removes the fill, copies the new cones in (register names match, gate and
+net names do not), moves each changed register or gate input to its new
+cone, and removes the cells left without loads. It places the new cells at
+the mean of the pins that they connect to and legalizes them with every
+other cell held, then routes the changed nets incrementally and repairs
+their antennas. The later stages are release 1.0's: the timing and
+electrical ECO passes, fill, the stream and the views.

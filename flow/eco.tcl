@@ -122,14 +122,14 @@ proc size_up_violators {} {
       set block [ord::get_db_block]
       set output [$inst findITerm [get_property [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0] lib_pin_name]]
       set net [$output getNet]
-      set buffer_name eco_${::eco_pass}_buffer_[incr ::eco_slew_buffers]
+      set buffer_name ${::eco_names}_${::eco_pass}_buffer_[incr ::eco_slew_buffers]
       set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_8] $buffer_name]
       if {$buffer eq "NULL"} {
         error "eco: cannot make $buffer_name"
       }
       $buffer setLocation {*}[$inst getLocation]
       $buffer setPlacementStatus PLACED
-      set buffer_net [odb::dbNet_create $block eco_${::eco_pass}_net_$::eco_slew_buffers]
+      set buffer_net [odb::dbNet_create $block ${::eco_names}_${::eco_pass}_net_$::eco_slew_buffers]
       foreach load [$net getITerms] {
         if {![$load isOutputSignal]} {
           $load disconnect
@@ -146,6 +146,7 @@ proc size_up_violators {} {
   }
 }
 set eco_slew_buffers 0
+set eco_names [expr {[info exists ::env(ECO_NAMES)] ? $::env(ECO_NAMES) : "eco"}]
 
 # Note each cell's master and each net's pins, to find the changed cells
 # and nets afterwards
@@ -172,6 +173,19 @@ if {$eco_pass ni {timing electrical}} {
   error "eco: ECO_PASS is $eco_pass, not timing or electrical"
 }
 puts "eco: $eco_pass pass"
+
+# A functional ECO on a finished database keeps its clock trees as they are
+# (ECO_CLOCKS=keep), because the chip has integrated them. Its new cells
+# take a prefix of their own (ECO_NAMES), since the database already holds
+# this script's cells of the release that it starts from.
+set eco_clocks [expr {[info exists ::env(ECO_CLOCKS)] ? $::env(ECO_CLOCKS) : "balance"}]
+if {$eco_clocks ni {balance keep}} {
+  error "eco: ECO_CLOCKS is $eco_clocks, not balance or keep"
+}
+if {$eco_pass eq "timing" && $eco_clocks eq "keep"} {
+  report_clock_window core_clk
+  puts "eco: clock trees kept as they are"
+}
 if {$eco_pass eq "timing"} {
   # Balance the core tree by its extracted arrivals: size the leaves for
   # slew, delay the leaves that come early and split the taps whose registers
@@ -179,19 +193,21 @@ if {$eco_pass eq "timing"} {
   # insertion limit and 0.1 ns under its 0.6 ns skew limit. One pass of
   # splits only: a second pass in run r016's database loaded the level-2 nets
   # with more tap inputs, and the latest register came later, not earlier.
-  set ::clock_dbu [$block getDbUnitsPerMicron]
-  set ::clock_buffers 0
-  set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-  set clock_leaf_slew 0.19
-  set clock_balance_window {2.95 3.45}
-  set clock_balance_stages 3
-  report_clock_window core_clk
-  foreach clock {core_clk lck0 lck1 lck2 lck3 pclk} {
-    size_clock_leaves $clock
+  if {$eco_clocks eq "balance"} {
+    set ::clock_dbu [$block getDbUnitsPerMicron]
+    set ::clock_buffers 0
+    set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    set clock_leaf_slew 0.19
+    set clock_balance_window {2.95 3.45}
+    set clock_balance_stages 3
+    report_clock_window core_clk
+    foreach clock {core_clk lck0 lck1 lck2 lck3 pclk} {
+      size_clock_leaves $clock
+    }
+    delay_early_sinks core_clk {*}$clock_balance_window {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+    split_late_buffers core_clk {^core_clk_h\d+_\d+_\d+$} [lindex $clock_balance_window 1]
+    report_clock_window core_clk
   }
-  delay_early_sinks core_clk {*}$clock_balance_window {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
-  split_late_buffers core_clk {^core_clk_h\d+_\d+_\d+$} [lindex $clock_balance_window 1]
-  report_clock_window core_clk
 
   # Estimate and read the parasitics again, because the resizer stops on a net
   # made in the database after the SPEF was read (EST-0104). The new nets keep
