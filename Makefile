@@ -130,6 +130,7 @@ LIBERTY_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 $(eval $(call stamp,source,$(ECO_PATCHES) $(RELEASED_RTL) $(wildcard tb/*)))
 $(eval $(call stamp,cones,$(RELEASED)/1_synth.v $(BUILD)/1_synth.v flow/eco_cones.py))
 $(eval $(call stamp,patch,$(RELEASED)/final.odb $(BUILD)/cones.json flow/eco_patch.tcl $(COMMON) $(SDC)))
+$(eval $(call stamp,diodes,$(BUILD)/7_patch.odb flow/eco_diodes.tcl $(COMMON)))
 
 .PHONY: eco-source
 eco-source: $(SOURCE_FILES)
@@ -144,10 +145,13 @@ $(BUILD)/cones.json: $(BUILD)/stamps/cones.hash | $(BUILD)/logs
 	python3 flow/eco_cones.py --old $(RELEASED)/1_synth.v --new $(BUILD)/1_synth.v \
 	  --liberty $(LIBERTY_SLOW) $(filter %.lib,$(KIT)) --work $(BUILD)/cones --out $@ 2>&1 | tee $(BUILD)/logs/7_cones.log
 
-$(BUILD)/7_route.odb: $(BUILD)/stamps/patch.hash | $(BUILD)/logs $(BUILD)/reports
+$(BUILD)/7_patch.odb: $(BUILD)/stamps/patch.hash | $(BUILD)/logs $(BUILD)/reports
 	PREVIOUS_ODB=$(RELEASED)/final.odb ECO_CONES=$(BUILD)/cones.json STAGE_ODB=$@ REPORT_DIR=$(BUILD)/reports \
 	  $(OPENROAD) flow/eco_patch.tcl 2>&1 | tee $(BUILD)/logs/7_patch.log
-	STAGE_ODB=$@ $(OPENROAD) flow/check_stage.tcl 2>&1 | tee -a $(BUILD)/logs/7_patch.log
+
+$(BUILD)/7_route.odb: $(BUILD)/stamps/diodes.hash | $(BUILD)/logs
+	PREVIOUS_ODB=$(BUILD)/7_patch.odb STAGE_ODB=$@ $(OPENROAD) flow/eco_diodes.tcl 2>&1 | tee $(BUILD)/logs/7_diodes.log
+	STAGE_ODB=$@ $(OPENROAD) flow/check_stage.tcl 2>&1 | tee -a $(BUILD)/logs/7_diodes.log
 
 $(RELEASED)/final.odb:
 	$(MAKE) RELEASE=1.0 finish
@@ -392,14 +396,16 @@ picture: $(PICTURE_ODB) | $(BUILD)/reports
 # make signoff builds release 1.0, then signs off release 1.0 while it
 # builds the release 1.1 ECO on release 1.0's final database, and then signs
 # off release 1.1. Each release's log is build/signoff_RELEASE.log.
+# RECORD=1.1 renews that release's rows of runs/signoff.csv.
 SIGNOFF_SPEF := build/signoff/$(SIGNOFF_NAME)/parasitics
 SIGNOFF_ARGS ?=
+RECORD       ?=
 SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff-release
 signoff-release: $(VIEW_FILES)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(filter $(RELEASE),$(RECORD)),--record) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) gray-bus clock-report CHECK_ODB=$(BUILD)/final.odb SPEF_DIR=$(SIGNOFF_SPEF) || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) scan-sim SCAN_ODB=$(BUILD)/final.odb || status=1; \

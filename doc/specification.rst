@@ -643,6 +643,11 @@ removes the fill, copies the new cones in (register names match, gate and
 net names do not), moves each changed register or gate input to its new
 cone, and removes the cells left without loads. It places the new cells at
 the mean of the pins that they connect to and legalizes them with every
-other cell held, then routes the changed nets incrementally and repairs
-their antennas. The later stages are release 1.0's: the timing and
-electrical ECO passes, fill, the stream and the views.
+other cell held, and routes the changed nets incrementally.
+``flow/eco_diodes.tcl`` then renumbers the antenna diodes without gaps,
+because ``repair_antennas`` names a new diode by the count of diodes in the
+block. The later stages are release 1.0's: the timing and electrical ECO
+passes, which repair the antennas of the new wires, then fill, the stream and
+the views. The ECO passes keep the clock trees as they are and give their
+cells the prefix ``eco_1v1``, since release 1.0's database already holds
+their own cells.
