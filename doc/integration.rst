@@ -293,16 +293,23 @@ Release 1.1 is an ECO on the layout of release 1.0. It changes only what is
 behind the ports, so you can take it into a chip that holds release 1.0 by
 replacing the views that carry logic:
 
-=========================== ==================================================
-View                        Change from release 1.0
-=========================== ==================================================
-``molasse_evm.lef``         none: the same outline, pins and obstructions
-``molasse_evm.gds``         new cells and wires inside the block
-``molasse_evm*.lib``        new arcs' figures, the same pins and arcs
-``molasse_evm*.v``          new gates in the cones of the changed registers
-``molasse_evm_<corner>.spef`` new parasitics
-``*.sdc``                   none
-=========================== ==================================================
+=================================== ==========================================
+View                                Change from release 1.0
+=================================== ==========================================
+``molasse_evm.lef``                 none, the file is the same (run r032)
+``func.sdc``, ``shift.sdc``         none
+``crossings.sdc``                   none
+``molasse_evm.gds``                 new cells and wires inside the block
+``molasse_evm_<mode>_<corner>.lib`` new figures, with the same pins and arcs
+``molasse_evm.v``, ``_pg.v``        new gates in the cones of the changed
+                                    registers
+``molasse_evm_<corner>.spef``       new parasitics
+``molasse_evm_<mode>_<corner>.sdc`` the source latencies of the virtual
+                                    clocks, measured on the final layout:
+                                    ``core_clk_io`` is 12 ps later at ss
+                                    (2.766 ns), 6 ps at tt and 4 ps at ff,
+                                    the others within 1 ps (run r032)
+=================================== ==========================================
 
 ``make RELEASE=1.1 views`` writes the views of release 1.1 into
 ``build/eco/views``, and ``make views`` still writes those of release 1.0.

@@ -31,7 +31,7 @@ Port                             Dir   Clock    Description
 ``apb_pready``                   out   pclk     access ends
 ``apb_pslverr``                  out   pclk     access failed
 ``rst_core_n``                   in    async    core reset, active low
-``rst_lane0_n`` .. ``rst_lane3_n`` in  async    lane resets, active low
+``rst_laneN_n``                  in    async    lane N's reset, active low
 ``rst_apb_n``                    in    async    APB reset, active low
 ``scan_en``                      in    test     scan shift enable, 0 in functional mode
 ``test_mode``                    in    test     test mode, 0 in functional mode
@@ -102,17 +102,17 @@ Bits  Name          Value   Meaning
 
 ``STATUS`` bits:
 
-==== ================ ==== ===================================================
-Bit  Name             Type Meaning
-==== ================ ==== ===================================================
-3:0  ``overflow``     W1C  lane N's buffer was full when a word arrived
-4    ``mismatch``     W1C  frame start appeared in some words of a group
-5    ``underflow``    W1C  an aligned lane was reset or ran empty while another
-                           held more than 8 words
-6    ``lost``         W1C  alignment was lost
-8    ``aligned``      RO   the deskew is aligned
-15:12 ``lane_reset``  RO   lane N's side is in reset
-==== ================ ==== ===================================================
+===== ================ ==== ==================================================
+Bit   Name             Type Meaning
+===== ================ ==== ==================================================
+3:0   ``overflow``     W1C  lane N's buffer was full when a word arrived
+4     ``mismatch``     W1C  frame start appeared in some words of a group
+5     ``underflow``    W1C  an aligned lane was reset or ran empty while another
+                            held more than 8 words
+6     ``lost``         W1C  alignment was lost
+8     ``aligned``      RO   the deskew is aligned
+15:12 ``lane_reset``   RO   lane N's side is in reset
+===== ================ ==== ==================================================
 
 The leakage memory holds, for branch ``b`` and subcarrier ``sc``, the leakage
 ``L`` at word ``16 b + sc`` (real part in bits 31:16) and its limits at word

@@ -641,7 +641,11 @@ clock trees and the ports of release 1.0 stay as they are.
 The ECO script, ``flow/eco_patch.tcl``, reads release 1.0's final database,
 removes the fill, copies the new cones in (register names match, gate and
 net names do not), moves each changed register or gate input to its new
-cone, and removes the cells left without loads. It places the new cells at
+cone, and removes the cells left without loads. The clock tree of release
+1.0 copied each clock gate once for each group of its registers
+(``u_invalid_gate.u_cell_copy_1`` to ``_3`` beside ``u_invalid_gate.u_cell``),
+and the copies share the gate's enable, so the script moves a gate's copies
+with it. It places the new cells at
 the mean of the pins that they connect to and legalizes them with every
 other cell held, and routes the changed nets incrementally.
 ``flow/eco_diodes.tcl`` then renumbers the antenna diodes without gaps,

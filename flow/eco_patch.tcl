@@ -119,19 +119,44 @@ dict for {name net} $new_nets {
 close $names
 
 # Move each changed register or gate input to its new cone, and note the
-# nets that it leaves
+# nets that it leaves. The clock tree copies a clock gate for each group of
+# its registers (NAME_copy_N, with the same enable), so a gate's copies move
+# with it.
+proc copies_of {inst} {
+  set prefix "[$inst getName]_copy_"
+  set length [string length $prefix]
+  set found {}
+  foreach other [[ord::get_db_block] getInsts] {
+    set name [$other getName]
+    if {[string equal -length $length $prefix $name] && [string is digit -strict [string range $name $length end]]} {
+      lappend found $other
+    }
+  }
+  return $found
+}
 set left {}
+set copies 0
 foreach endpoint [dict get $cones endpoints] {
   set inst [find_instance [dict get $endpoint instance]]
-  set iterm [$inst findITerm [dict get $endpoint pin]]
-  set old [$iterm getNet]
+  set pin [dict get $endpoint pin]
+  set old [[$inst findITerm $pin] getNet]
   set net [source_net [dict get $endpoint source]]
-  $iterm disconnect
-  $iterm connect $net
+  foreach target [concat [list $inst] [copies_of $inst]] {
+    set iterm [$target findITerm $pin]
+    if {[$iterm getNet] ne $old} {
+      error "eco_patch: [$target getName]/$pin is not on the net of [$inst getName]/$pin"
+    }
+    $iterm disconnect
+    $iterm connect $net
+    if {$target ne $inst} {
+      incr copies
+    }
+  }
   lappend left $old
   dict set touched [$old getName] $old
   dict set touched [$net getName] $net
 }
+puts "eco_patch: [llength [dict get $cones endpoints]] endpoints moved to their new cones, with $copies clock gate copies"
 
 # Find the cells left without loads, back through the old cones. Antenna
 # diodes on such a net go with it.

@@ -35,7 +35,23 @@ proc routed_length {net} {
   if {$wire eq "NULL"} {
     error "eco_net_report: [$net getName] has no wire"
   }
-  return [expr {double([$wire getLength]) / $::dbu}]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set total 0
+  set previous {}
+  set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $starts} {
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {[llength $previous]} {
+        incr total [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+      }
+      set previous [list $x $y]
+    }
+  }
+  return [expr {double($total) / $::dbu}]
 }
 set length 0.0
 set nets 0
@@ -92,4 +108,32 @@ if {![llength $paths]} {
 set path [lindex $paths 0]
 puts [format "eco_net_report: worst setup slack through it at ss %.3f ns, to %s" \
   [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+
+# Wire along that path, from its start register to its end register
+set path_length 0.0
+set path_nets 0
+set start [get_full_name [[[$path path] start_path] pin]]
+set pins {}
+foreach pin [[$path path] pins] {
+  lappend pins $pin
+  if {[get_full_name $pin] eq $start} break
+}
+foreach pin $pins {
+  if {[get_property $pin direction] ne "output"} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set path_length [expr {$path_length + [routed_length [$iterm getNet]]}]
+  incr path_nets
+}
+set ends {}
+foreach pin $pins {
+  if {[sta::sta_to_db_pin $pin] ne "NULL"} {
+    lappend ends $pin
+  }
+}
+lassign [[sta::sta_to_db_pin [lindex $ends 0]] getAvgXY] found start_x start_y
+lassign [[sta::sta_to_db_pin [lindex $ends end]] getAvgXY] found end_x end_y
+puts [format "eco_net_report: that path has %d nets with %.1f um of wire, from %s to %s, %.1f um apart" \
+  $path_nets $path_length [get_full_name [lindex $ends 0]] [get_full_name [lindex $ends end]] \
+  [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / double($dbu)}]]
 report_checks -through [get_pins $driver] -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew}
