@@ -7,7 +7,9 @@ macros have a typical view only, so every timing figure is an estimate.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/molasse_evm.toml --record``) and holds the figures of run r031's
-layout, against which the record check holds every later full run.
+layout, against which the record check holds every later full run. The rows
+named ``molasse_evm-eco`` are release 1.1's, written by run r032 from
+``signoff/molasse_evm_eco.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -424,3 +426,30 @@ layout, against which the record check holds every later full run.
      - router 0, DRC and LVS pass
      - same layout as r031
      - ``r031_final_run.rst``
+   * - r032 eco
+     - 1e9793d
+     - ``make RELEASE=1.1 views`` on a copy of run r031's build, then
+       ``signoff run signoff/molasse_evm_eco.toml --record`` and the
+       project's checks; SIGNOFF FAIL, 28 passed, equiv, gatesim and rtl failed on the clock gate copies of ``invalid_count``; every project check passed
+     - 46,916
+     - +0.456
+     - 0
+     - +0.079
+     - n/a
+     - router 0, DRC and LVS pass
+     - same outline as r031
+     - ``r032_eco_release_1v1.rst``
+   * - r033 eco fix
+     - da015cf
+     - ``flow/eco_patch.tcl`` with the clock gate copies moved, on release
+       1.0's final database, then ``signoff run --only equiv,gatesim,rtl``
+       on the patched database; equiv 6 of 6, rtl 7 of 7, gatesim 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - router 0
+     - same outline as r031
+     - ``r032_eco_release_1v1.rst``
+

@@ -11,21 +11,33 @@ APB3. The block holds about 45,000 cells and eight SRAM macros.
 
 ![Routed layout of run r031, commit 1b7ee57: SRAM macros blue, cells coloured by unit, pin groups on the south and west edges](doc/images/layout.png)
 
-**Status: signed off.** Run r031, one uninterrupted `make signoff` of commit
-1b7ee57 from a clean clone, gave SIGNOFF PASS with 30 checks passed, and
-every project check passed on the same layout: Gray buses, clock reports at
-ss, tt and ff, floorplan, scan flush, four-state and the hand-off views. The
-scan capture run on the same build passed too. Setup and hold are met in
-both modes at every corner (+0.451 ns, +0.079 ns), and the core clock tree
-reaches its registers between 2.898 and 3.421 ns at ss with 0.523 ns of
-skew. `runs/r031_final_run.rst` records the run. Timing and power figures
-rest on the SRAMs' typical-only view and are estimates.
+**Releases.** Release 1.0 is commit ca402ef and is signed off: run r031,
+one uninterrupted `make signoff` of commit 1b7ee57 from a clean clone, gave
+SIGNOFF PASS with 30 checks passed, every project check passed on the same
+layout, and `signoff run --release` on that build gave SIGNOFF PASS with the
+record check. `runs/r031_final_run.rst` records it. Release 1.1 adds a clear
+on write to `DROP_COUNT` and `INVALID_COUNT` and reads 0x4D45_0101 from
+`ID`. It is an ECO on release 1.0's final database, with its RTL and
+testbench changes as patches in `eco/counter_clear/` and its own sign-off
+configuration, `signoff/molasse_evm_eco.toml`. The specification's section
+"Release 1.1 ECO" describes it.
 
-**Release 1.0, signed off.** Version 1.0 is commit ca402ef. It differs from
-commit 1b7ee57 of run r031 only in `runs/signoff.csv`, renewed from that run,
-and in `signoff/pending`, removed because no item is open. `signoff run
-signoff/molasse_evm.toml --release` on run r031's clone and build gave
-SIGNOFF PASS with 31 checks passed, the record check included.
+**Status of release 1.1: not signed off.** Run r032 built release 1.1 with
+`make RELEASE=1.1` at commit 1e9793d, on a copy of run r031's build of
+release 1.0, and ran its configuration and the project's checks. The
+sign-off command gave SIGNOFF FAIL with 28 checks passed. Equivalence,
+gate-level simulation and the RTL comparison failed on 12 of the 16
+`invalid_count` registers, because the patch moved the enable of their
+clock gate but not of the gate's three copies in the clock tree. Every
+project check passed on that layout. Commit da015cf moves the copies, and
+on its patched database the three checks passed (run r033). The ECO passes,
+views and sign-off of that database, and the one uninterrupted `make
+signoff` of both releases that release 1.1 needs, have not run yet.
+`signoff/pending` lists these items, and `runs/r032_eco_release_1v1.rst`
+records both runs.
+
+Timing and power figures rest on the SRAMs' typical-only view and are
+estimates.
 
 **RTL freeze.** The RTL is frozen at commit ddd182e; since then only the
 assertion `step_outside_slot_gap` (design review S5) was added, which
@@ -34,40 +46,47 @@ synthesis does not read. Synthesis of commit e5aa90c gives 46,846 cells and
 macros. At 46 % utilization and 1.6:1 the floorplan takes a core of
 2,976.66 x 1,860.48 um in a die of 2,996.78 x 1,881.36 um. An RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit.
+commit. Since release 1.0, `rtl/` and `tb/` stay as released, and a change
+is a patch in `eco/`.
 
 ## Targets and measured results
 
-| Target | Limit | Measured | Commit, run | Status |
-|---|---|---|---|---|
-| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 9 of 9 runs pass, RTL and both netlists | 1b7ee57, r031 | met |
-| Same with a random capture delay at every synchronizer | every packet | 16 of 16 runs as expected | 0b9ac76, r011 | met |
-| Branch-symbol period | 1,372 cycles | 1,371 | 1b7ee57, r031 | met |
-| Deskew latency | 8 cycles | 7 measured, 8 with random capture delay | 1b7ee57, r031; 0b9ac76, r011 | met |
-| Coverage, mutants | sign-off bars | pass; 4 survivors, listed with their reasons in the run record | 1b7ee57, r031 | met |
-| Cells | about 40,000, ceiling 80,000 | 46,877 | 1b7ee57, r031 | met |
-| Outline, die area | 1.58 to 1.62, 5,545,000 to 5,657,000 um2 | 1.593, 5,638,000 um2 | 1b7ee57, r031 | met |
-| Starting utilization | 46 % | 46.00 % | 1b7ee57, r031 | met |
-| Global-route overflow, router violations, antennas | 0 | 0, 0, 0 | 1b7ee57, r031 | met |
-| Setup in both modes at ss and ff (E1) | 0 | +0.451 ns | 1b7ee57, r031 | met |
-| Hold in both modes at ss and ff (E1) | 0 | +0.079 ns | 1b7ee57, r031 | met |
-| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.898-3.421 ns, 0.523 ns (ff 1.073-1.269 ns, 0.196 ns; r021: 2.933-3.549 ns, 0.617 ns) | 1b7ee57, r031 | met |
-| Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 2.083 ns, at most 0.480 ns | 1b7ee57, r031 | met |
-| pclk insertion at ss | 4.0 ns | 1.196 ns | 1b7ee57, r031 | met |
-| Port-register skew | 0.5 ns | 0.296 ns at ss | 1b7ee57, r031 | met |
-| Clock-pin slew at tt | 150 ps | 137.6 ps, none over (r016: 156.25 ps on 6 pins) | 1b7ee57, r031 | met |
-| Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 8 buses within at both corners, worst 0.699 ns and 1.438 ns | 1b7ee57, r031 | met |
-| Scan flush through 16 chains | every flop in order | 16 chains, 11,368 flops pass | 1b7ee57, r031 | met |
-| Scan capture, one domain at a time | held domains unchanged, captures equal a zero-delay run | every domain at ss and ff pass, 18 of 18 checks | 1b7ee57, r031 | met |
-| Four-state run, control outputs known after reset | none unknown | 1,588 checks, none unknown | 1b7ee57, r031 | met |
-| Slew, capacitance at ss | none over | none over; nearest 19.11 of 20.15 fF (r028: 25 pins and 1 on one net) | 1b7ee57, r031 | met |
-| IR drop, power | 3 % | 0.276 % and 0.276 % (4.96 and 4.97 mV); 130.0 mW at tt (estimates) | 1b7ee57, r031 | met |
-| DRC, LVS | 0 | pass, pass | 1b7ee57, r031 | met |
-| Hand-off views checked as a macro | every port timed, abstract routed | pass | 1b7ee57, r031 | met |
+Release 1.1's figures come from run r032's layout, which fails the
+equivalence check as described above. Release 1.0's come from run r031,
+the signed-off run.
 
-Run r031 made every figure above that names it, from one `make signoff` of
-commit 1b7ee57, except the scan capture row, which `make scan-capture` gave
-on the same build. `runs/runs.rst` lists every run.
+| Target | Limit | Release 1.1, r032 | Release 1.0, r031 | Status of 1.1 |
+|---|---|---|---|---|
+| Bit-exact with the model, skews 0 to 6 samples, swept phases (E3) | every packet | 10 of 10 runs pass on RTL and the synthesized netlist; the final netlist fails the counters run (r033: passes on the mended patch) | 9 of 9 runs, RTL and both netlists | open |
+| Counter clears and ID of release 1.1 | interface document | counters run passes on RTL; same-cycle rule held by two RTL assertions | n/a | met on RTL |
+| Same with a random capture delay at every synchronizer | every packet | not run | 16 of 16 runs as expected (r011) | not run |
+| Branch-symbol period | 1,372 cycles | 1,371 | 1,371 | met |
+| Deskew latency | 8 cycles | 7 | 7, 8 with random capture delay | met |
+| Coverage, mutants | sign-off bars | pass; survivors 10, 91 and 98, which release 1.0 leaves too | pass; 4 survivors | met |
+| Equivalence with the patched RTL | every register | 12 of 11,368 registers differ (r033: 6 of 6 items pass) | pass | open |
+| Frozen ports, pins, pin order, outline, clock trees | no change | no change | n/a | met |
+| ECO size goals | 300 added, 200 removed, 400 moved, 1,200 nets | 260, 102, 8, 1,019 | n/a | met |
+| Cells | about 40,000, ceiling 80,000 | 46,916 | 46,877 | met |
+| Outline, die area | 1.58 to 1.62, 5,545,000 to 5,657,000 um2 | 1.593, 5,638,000 um2 | same | met |
+| Router violations, antennas | 0 | 0, 0 | 0, 0 | met |
+| Setup in both modes at ss and ff (E1) | 0 | +0.456 ns | +0.451 ns | met |
+| Hold in both modes at ss and ff (E1) | 0 | +0.079 ns | +0.079 ns | met |
+| core_clk insertion, skew at ss | 3.5 ns, 0.6 ns | 2.909-3.433 ns, 0.524 ns | 2.898-3.421 ns, 0.523 ns | met |
+| Lane clock insertion, skew at ss | 3.0 ns, 0.5 ns | at most 2.083 ns, at most 0.480 ns | same | met |
+| pclk insertion at ss | 4.0 ns | 1.196 ns | 1.196 ns | met |
+| Port-register skew | 0.5 ns | 0.296 ns at ss | 0.296 ns | met |
+| Clock-pin slew at tt | 150 ps | 137.7 ps | 137.6 ps | met |
+| Gray-bus spread and delay at ss and ff (E2) | 1.0 ns, 6.5 ns | 8 buses within, worst 0.708 ns and 1.438 ns | worst 0.699 ns and 1.438 ns | met |
+| Scan flush through 16 chains | every flop in order | 16 chains, 11,368 flops pass | same | met |
+| Scan capture, one domain at a time | held domains unchanged | not run | 18 of 18 checks | not run |
+| Four-state run, control outputs known after reset | none unknown | 1,588 checks, none unknown | same | met |
+| Slew, capacitance at ss | none over | none over | none over | met |
+| IR drop, power | 3 % | 0.277 % (4.99 mV); 130.1 mW at tt (estimates) | 0.276 %; 130.0 mW | met |
+| DRC, LVS | 0 | pass, pass | pass, pass | met |
+| Hand-off views checked as a macro | every port timed, abstract routed | pass: five model checks and the abstract | pass | met |
+| One uninterrupted `make signoff` of both releases | SIGNOFF PASS at both | not run | release 1.0 alone: r031 | open |
+
+`runs/runs.rst` lists every run.
 
 ## Running
 
@@ -76,26 +95,42 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 `make ci` runs the sign-off command on the lock, the design, the testbench,
-its coverage and its mutants, checks the reference model against the
-committed test cases, runs the flow through placement, runs
+its coverage and its mutants, for release 1.0 and, side by side, for the
+patched sources of release 1.1. It then checks the reference model against
+the committed test cases, runs release 1.0's flow through placement, runs
 `signoff run --early` on the placed database and checks the floorplan and
-scan settings (`scripts/check_floorplan.tcl`). It takes about 17 minutes on
-two cores.
+scan settings (`scripts/check_floorplan.tcl`). On a clean clone of commit
+1e9793d with an empty home folder, `.ci/run` passed in 19 minutes on seven
+cores. Most of that is the mutants: the two releases' function checks ran
+side by side in 11.5 minutes, of which the bench and coverage took about
+2.5 and the mutants 9, and the model, release 1.0's flow through placement
+and its early sign-off took the remaining 7.5.
 
-`make signoff` takes a clean checkout through every stage (`synth`,
-`floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`, `finish`,
-`gds`, `views`) and then runs the sign-off command and the project's own
-checks on the final layout: `gray-bus` and `clock-report` with the sign-off
-parasitics, `check-floorplan`, `scan-sim`, `four-state` and `views-check`,
-which times the hand-off timing models against the flat layout and routes to
-the abstract as a macro. It takes about four hours on eight cores.
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the run's figures.
-`make sync-delay-sweep` runs the testbench with a random capture delay at
-every synchronizer (about 6 minutes), and `make pin-table` writes the pin
-tables of the integration notes from the final database. `make scan-capture` runs the scan capture
-simulation of each clock domain on the final layout, which takes about
-about 1.5 to 2 hours and is not part of `make signoff`. `make picture` draws the layout
-picture from the final database.
+`make RELEASE=1.1 TARGET` builds or checks release 1.1 in `build/eco`, and
+`RELEASE=1.0`, the default, release 1.0 in `build/flow`. For release 1.1,
+make applies the patches in `eco/counter_clear/` to a copy of `rtl/` and
+`tb/` in `build/eco/src`, synthesizes it with the released script, finds the
+changed cones (`flow/eco_cones.py`), copies them into release 1.0's final
+database (`flow/eco_patch.tcl`, `flow/eco_diodes.tcl`) and then runs
+release 1.0's ECO passes, finish, stream and views.
+
+`make signoff` takes a clean checkout through every stage of release 1.0
+(`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `eco`,
+`finish`, `gds`, `views`), then signs off release 1.0 while it builds
+release 1.1, and then signs off release 1.1. Each sign-off runs the sign-off
+command and the project's own checks on that release's final layout:
+`gray-bus` and `clock-report` with the sign-off parasitics,
+`check-floorplan`, `scan-sim`, `four-state` and `views-check`, which times
+the hand-off timing models against the flat layout and routes to the
+abstract as a macro. The logs are `build/signoff_1.0.log` and
+`build/signoff_1.1.log`. Release 1.0 alone took about four hours on eight
+cores (run r031). `RECORD=1.1` renews release 1.1's rows of
+`runs/signoff.csv`. `make sync-delay-sweep` runs the testbench with a random
+capture delay at every synchronizer (about 6 minutes), and `make pin-table`
+writes the pin tables of the integration notes from the final database.
+`make scan-capture` runs the scan capture simulation of each clock domain on
+the final layout, which takes about 1.5 to 2 hours and is not part of `make
+signoff`. `make picture` draws the layout picture from the final database.
 
 ## Tools
 
@@ -111,10 +146,13 @@ The project needs these installed tools, and copies none of their files:
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking top-level testbench |
+| `rtl/` | SystemVerilog, one module per file, as released in 1.0 |
+| `tb/` | self-checking top-level testbench, as released in 1.0 |
+| `eco/` | release 1.1's patches to `rtl/` and `tb/` |
+| `designs/` | design description of release 1.1's patched sources |
 | `model/` | bit-exact reference model and test-case generator |
 | `tests/cases/` | generated test inputs and expected streams |
+| `tests/faults/` | deliberate faults that the sign-off command plants |
 | `constraints/` | SDC for the `func` and `shift` modes, crossings |
 | `flow/` | Tcl flow, one file per stage |
 | `scripts/` | the project's own checks |
