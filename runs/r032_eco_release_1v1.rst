@@ -41,6 +41,19 @@ and the three checks on the patched database, before the ECO passes::
     PASS  rtl          7 of 7 items passed, 408 s
     PASS  gatesim      20 of 20 items passed, 586 s
 
+Run r034 then took that patched database through ``flow/eco_diodes.tcl``
+(47 diodes renamed) into release 1.0's ECO timing pass, which stopped in
+its first ``repair_timing`` step::
+
+    [INFO RSZ-0094] Found 70 endpoints with setup violations.
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 230 GRT-0703
+
+The same pass ran through on r032's patch, so the difference lies in the
+mended patch's routing. The message names no net, and the cause was not
+found in this session. The next step is to catch the error in a copy of the
+timing pass and list the nets whose wires miss one of their pins.
+
 The other 28 checks passed on r032's layout, and so did every project
 check: the Gray buses at ss and ff, the clock reports at ss, tt and ff, the
 floorplan (34 of 34), the scan flush (16 chains, 11,368 flops), the

@@ -452,4 +452,16 @@ named ``molasse_evm-eco`` are release 1.1's, written by run r032 from
      - router 0
      - same outline as r031
      - ``r032_eco_release_1v1.rst``
-
+   * - r034 eco fix
+     - da015cf
+     - ``make RELEASE=1.1 views`` from r033's patched database: the ECO
+       timing pass stopped in ``repair_timing`` with GRT-0703, not yet
+       diagnosed
+     - n/a
+     - -10.55 before repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - same outline as r031
+     - ``r032_eco_release_1v1.rst``

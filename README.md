@@ -30,9 +30,11 @@ gate-level simulation and the RTL comparison failed on 12 of the 16
 `invalid_count` registers, because the patch moved the enable of their
 clock gate but not of the gate's three copies in the clock tree. Every
 project check passed on that layout. Commit da015cf moves the copies, and
-on its patched database the three checks passed (run r033). The ECO passes,
-views and sign-off of that database, and the one uninterrupted `make
-signoff` of both releases that release 1.1 needs, have not run yet.
+on its patched database the three checks passed (run r033). The ECO timing
+pass on that database then stopped in `repair_timing` with GRT-0703, which
+is not yet diagnosed (run r034). So the mended ECO has no views or sign-off
+yet, and the one uninterrupted `make signoff` of both releases that release
+1.1 needs has not run.
 `signoff/pending` lists these items, and `runs/r032_eco_release_1v1.rst`
 records both runs.
 
