@@ -51,8 +51,14 @@ its first ``repair_timing`` step::
 
 The same pass ran through on r032's patch, so the difference lies in the
 mended patch's routing. The message names no net, and the cause was not
-found in this session. The next step is to catch the error in a copy of the
-timing pass and list the nets whose wires miss one of their pins.
+found in this session. Every one of the 312 nets on the patch's cells and
+endpoints has routed wire at each of its pins (a check of the wire points
+against the cells, run on the patched database in this session). One
+candidate is the pass's own buffer: ahead of ``repair_timing`` it sized up
+8 drivers and buffered 1 in the database, and such a buffer's input joins
+the driver's net without any wire of its own. The next step is to catch the
+error in a copy of the timing pass and list the nets whose wires miss one of
+their pins.
 
 The other 28 checks passed on r032's layout, and so did every project
 check: the Gray buses at ss and ff, the clock reports at ss, tt and ff, the
