@@ -102,11 +102,11 @@ patched sources of release 1.1. It then checks the reference model against
 the committed test cases, runs release 1.0's flow through placement, runs
 `signoff run --early` on the placed database and checks the floorplan and
 scan settings (`scripts/check_floorplan.tcl`). On a clean clone of commit
-1e9793d with an empty home folder, `.ci/run` passed in 19 minutes on seven
-cores. Most of that is the mutants: the two releases' function checks ran
-side by side in 11.5 minutes, of which the bench and coverage took about
-2.5 and the mutants 9, and the model, release 1.0's flow through placement
-and its early sign-off took the remaining 7.5.
+b2d3393 with an empty home folder, `.ci/run` passed in 16 minutes on seven
+cores, while a flow ran on the other eight. Most of that is the mutants: the
+two releases' function checks ran side by side in 9.5 minutes, of which the
+bench and coverage took 2 and the mutants 7.5, and the model, release 1.0's
+flow through placement and its early sign-off took the remaining 6.5.
 
 `make RELEASE=1.1 TARGET` builds or checks release 1.1 in `build/eco`, and
 `RELEASE=1.0`, the default, release 1.0 in `build/flow`. For release 1.1,
