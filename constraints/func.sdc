@@ -36,9 +36,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.030 [all_inputs]
 set_load 0.030 [all_outputs]
 
-# Hold every pin to 1.5 ns. The SRAM address and mask pins are listed with
-# their measured transition in the sign-off configuration, because their own
-# 0.04 ns limit is met by no kit cell.
+# Hold every pin to 1.5 ns. An SDC limit can't name an instance pin, so the
+# SRAM address and mask pins, whose own 0.04 ns limit no kit cell meets, get
+# their bound from the sign-off's copy of the SRAM views.
 set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl

@@ -29,6 +29,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.030 [all_inputs]
 set_load 0.030 [all_outputs]
+
+# Hold every pin to 1.5 ns, and the SRAM address and mask pins to the bound
+# in the sign-off's copy of the SRAM views
 set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl

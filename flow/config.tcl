@@ -100,6 +100,9 @@ set tap_distance     14
 set repair_max_utilization 60
 set setup_margin     0.15
 
+# Hold repair after the tree and after global route, on estimated wires
+set hold_margin      0.15
+
 # Trial clock tree
 set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
@@ -112,6 +115,8 @@ set signal_layers    met1-met4
 set clock_layers     met3-met4
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
-# Timing ECO on the routed database
-set hold_margin      0.15
+# Timing ECO on the routed database. Hold is repaired to a smaller margin
+# here, because the ECO times the extracted routes as sign-off does. The
+# margin covers only the rerouting of the nets that the ECO changes.
+set eco_hold_margin  0.05
 set fill_cells       {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -94,7 +94,6 @@ report_tns
 report_setup_by_unit $report_dir/cts_setup_before.rpt 20
 
 # Repair setup, then hold at both corners with a margin for the routed wires
-set hold_margin 0.15
 repair_design_around_pin_drivers
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

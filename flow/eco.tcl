@@ -217,12 +217,11 @@ if {$eco_pass eq "timing"} {
 
   # Repair slew and capacitance that the routed wires break, then the remaining
   # setup and hold misses, then what the timing repair broke again
-  set hold_margin 0.05
   repair_design_around_pin_drivers
   size_up_violators
   read_route_parasitics
   repair_timing -setup -skip_pin_swap
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   repair_design_around_pin_drivers
   size_up_violators
 } else {

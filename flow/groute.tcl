@@ -58,7 +58,6 @@ report_worst_slack -min
 report_tns
 
 # Repair what the routed wires break, with the changed nets rerouted at once
-set hold_margin 0.15
 global_route -start_incremental
 repair_design_around_pin_drivers
 repair_timing -setup -setup_margin $setup_margin
