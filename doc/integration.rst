@@ -125,15 +125,19 @@ Reset             Minimum length   Effect when asserted alone
 ================= ================ =================================================
 ``rst_core_n``    521 ns           Clears the core and its registers, which return to
                   (40 ``core_clk`` their reset values. The lane sides go on writing
-                  cycles)          until their buffers are full. APB accesses end at
-                                   once with ``apb_pslverr``, and ``axis_tvalid`` is
-                                   low.
+                  cycles)          until their buffers are full. An APB access in
+                                   flight, or begun in the three ``pclk`` cycles
+                                   after the fall, ends within five ``pclk`` cycles
+                                   of it, with its normal response if the core had
+                                   already answered it, otherwise with
+                                   ``apb_pslverr``. Later accesses end at once with
+                                   ``apb_pslverr``, and ``axis_tvalid`` is low.
 ``rst_laneN_n``   521 ns           Stops lane N's writes. The core drains lane N's
                   (8 ``lckN``      buffer, and an aligned deskew loses alignment. It
                   cycles)          sets ``STATUS.underflow`` and ``STATUS.lost`` and
                                    sends an alignment-lost packet.
 ``rst_apb_n``     521 ns           Clears the APB front end. An access in progress
-                  (27 ``pclk``     ends without a response. A write that had reached
+                  (26 ``pclk``     ends without a response. A write that had reached
                   cycles)          the core completes, otherwise it is lost. A new
                                    access waits until the previous handshake has
                                    returned to idle.

@@ -42,11 +42,14 @@ Port                             Dir   Clock    Description
 Lane interface
 --------------
 
-A lane word is sampled on every rising edge of its lane clock while its reset
-is high. The lane has no back-pressure. A word with ``valid`` low keeps its
-place in time and is processed as a zero sample. ``frame_start`` marks the
-first word of a radio frame. It must appear in the same sample period on all
-four lanes, apart from the lane-to-lane skew, which may be up to six samples.
+A lane word is sampled on every rising edge of its lane clock from the third
+after ``rst_laneN_n`` rises. The lane has no back-pressure. A word with
+``valid`` low keeps its place in time and is processed as a zero sample.
+``frame_start`` marks the first word of a radio frame, and the block takes it
+whether or not ``valid`` is set. It must appear in the same sample period on
+all four lanes, apart from the lane-to-lane skew, which may be up to six
+samples, so that with the lane clocks' phases the earliest and latest lanes'
+frame-start words are less than seven lane clock periods apart.
 
 APB access
 ----------
@@ -54,10 +57,24 @@ APB access
 Each access is an APB3 transfer with wait states. The access crosses to the
 core register file by a request/acknowledge handshake through two-flop
 synchronizers, as in The Design of MCU's Communication Interface, section II.D.
-``apb_pready`` rises when the acknowledge returns, typically 8 to 12 ``pclk``
-cycles after the access phase begins. While the core is in reset, every access
-ends in its first access-phase cycle with ``apb_pslverr`` set and
-``apb_prdata`` zero, and a write has no effect.
+``apb_pready`` rises when the acknowledge returns. A register access takes at
+most 12 ``pclk`` cycles, counted from the first access-phase cycle to the one
+in which ``apb_pready`` is set, both included. A ``LEAK_MEMORY`` access takes
+at most 203, because it also waits while the tracker works on a
+branch-symbol, which takes up to 290 ``core_clk`` cycles. Both bounds include
+the wait for the handshake of the previous access to return to idle. They hold
+at the clock rates of the specification and allow every two-flop synchronizer
+to pass a change on the second or third edge of its clock. The first access
+after an APB reset that cut a ``LEAK_MEMORY`` access also waits for the cut
+access to finish, which can take as long as a ``LEAK_MEMORY`` access.
+
+While the core is in reset, an access ends in its first access-phase cycle
+with ``apb_pslverr`` set and ``apb_prdata`` zero, and a write has no effect.
+The core leaves reset on the second ``core_clk`` edge after ``rst_core_n``
+rises, and the APB side sees that two ``pclk`` edges later, so an access whose
+setup phase ends up to five ``pclk`` cycles after ``rst_core_n`` rises can
+still end this way. The specification gives under Clocks and resets how an
+access in flight ends when ``rst_core_n`` falls.
 
 An access to an address that no register decodes ends with ``apb_pslverr``
 set and ``apb_prdata`` zero. A write to a read-only register is ignored
@@ -78,17 +95,24 @@ Offset       Name              Type Reset          Description
 0x010        ``REPETITION``    RW   0x000F_0401    bits 6:0 ``count`` (R), bits 11:8
                                                    ``LEAK_SHIFT``, bits 19:16 ``eq_shift``
 0x014        ``PILOT_PATTERN`` RW   0x0000_0000    bits 15:0, two sign bits per pilot
-0x018        ``GAIN_INIT``     RW   0x4000_0000    initial gain, real part in bits 31:16
-0x01C        ``TIMING``        RO   0x0000_0000    byte N is branch N's timing offset ``t``
+0x018        ``GAIN_INIT``     RW   0x4000_0000    initial gain, real part in bits 31:16,
+                                                   imaginary part in bits 15:0
+0x01C        ``TIMING``        RO   0x0000_0000    byte N is branch N's timing offset ``t``,
+                                                   which a loss of alignment leaves as it
+                                                   is until the next start reaches the FFT
+                                                   engine with branch N's first filtered
+                                                   sample
 0x020        ``DROP_COUNT``    WC   0x0000_0000    bits 15:0, packets dropped, saturating
-0x024        ``INVALID_COUNT`` WC   0x0000_0000    bits 15:0, samples with ``valid`` low,
-                                                   saturating
+0x024        ``INVALID_COUNT`` WC   0x0000_0000    bits 15:0, samples with ``valid`` low
+                                                   in aligned groups, saturating
 0x400-0x7FC  ``LEAK_MEMORY``   RW   undefined      word ``(offset - 0x400) / 4`` of the leakage
                                                    memory
 ============ ================= ==== ============== =============================================
 
 Type WC means that any write clears the register. The write data is ignored,
-and the access ends without an error.
+and the access ends without an error. Bits outside the named fields of a
+register read as zero, and writes to them are ignored. A ``LEAK_MEMORY`` word
+keeps all 32 bits.
 
 ``ID`` fields:
 
@@ -158,7 +182,9 @@ Bits    Field
 27:26   branch (types 1 and 2)
 25:20   repetition index ``r`` modulo 64 (types 1 and 2)
 19:16   symbol index ``l`` (types 1 and 2; 13 for EVM)
-15:0    sequence number, counting every packet offered, sent or dropped
+27:16   zero (types 3 and 4)
+15:0    sequence number from 0 after a core reset, counting every packet
+        offered, sent or dropped
 ======= =============================================================
 
 ========== ====== ===========================================================
@@ -170,21 +196,30 @@ acquired   2      timestamp of the alignment
 lost       2      timestamp of the loss
 ========== ====== ===========================================================
 
+``err[47:32]`` and ``ref[47:32]`` are in bits 15:0 of their words, with bits
+31:16 zero.
+
 The timestamp counts core cycles. It is zero in the first cycle after the
 synchronized core reset is released and wraps at 2^32. For an acquired packet
 it is the cycle in which branch 3 of the start group is in the mixer's input
 register. For a lost packet it is the cycle in which ``align_lost`` pulses.
+A loss that cuts the start group before its branch 3 reaches the mixer's input
+register yields a lost packet with no acquired packet ahead of it. A lane
+reset there, for example, sends the lost packet and sets ``STATUS.underflow``
+and ``STATUS.lost``.
 
-Packets pass through a 32-word output FIFO. When a header arrives and the FIFO
-has fewer free words than the packet's length, the whole packet is dropped and
-``DROP_COUNT`` is incremented. The sequence number still advances, so the
-gap shows in the stream. Event packets follow the same rule and also count
-in ``DROP_COUNT``. An event packet waits until the packet being written has
-ended, and goes ahead of a packet whose header arrives in the same cycle or
+Packets pass through a 32-word output FIFO, which does not count the word held
+on ``axis_tdata``, so up to 33 words can wait. When a header arrives and the
+FIFO has fewer free words than the packet's length, the whole packet is
+dropped and ``DROP_COUNT`` is incremented. The sequence number still advances,
+so the gap shows in the stream. Event packets follow the same rule and also
+count in ``DROP_COUNT``. The symbol packet of branch ``b``, symbol 13, is
+directly followed by branch ``b``'s EVM packet, and no event packet falls
+between them. An event packet waits until the packet being written has ended,
+or until the EVM packet after it has ended when that is a symbol-13 packet.
+It goes ahead of any other packet whose header arrives in the same cycle or
 is held but not yet written. Up to three events can wait, which covers a
 loss, an acquisition and a second loss within one packet time.
-The symbol packet of branch ``b``, symbol 13, is directly followed by branch
-``b``'s EVM packet.
 
 Release 1.0
 -----------

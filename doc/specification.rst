@@ -264,7 +264,10 @@ After subcarrier 11, in a pilot symbol:
     (``t + 1``); if ``S_re > 0`` and ``S_im > (S_re >>> 2)`` it moves one sample
     earlier (``t - 1``). A step decided in slot ``n`` (counting slots from
     the start) applies from the first symbol of slot ``n + 2``, and ``t`` is
-    clamped to -8..+8 when it is applied.
+    clamped to -8..+8 when it is applied. A step needs ``S_re > 0``, and the
+    pilots of a pair, six subcarriers apart, turn by 16.9 degrees against
+    each other per decimated sample of delay, so tracking follows signal
+    delays within about five decimated samples of the window.
 
 Each branch-symbol yields a symbol packet of 12 points ``(Z_re, Z_im)``. After
 symbol 13 the branch also yields an EVM packet with ``err`` and ``ref``, which
@@ -273,7 +276,11 @@ are then cleared. The host computes ``EVM = sqrt(err / ref)``.
 The gain ``G`` is about twice the subcarrier amplitude ``A`` at the FFT
 output, so the points come out near ``A^2 / 2^(k-1)``. Choose ``k`` to put them
 near 10,000, which keeps ``a`` well inside 16 bits (``k = 3`` for
-``A = 200``).
+``A = 200``). With ``CONTROL.leak_adapt`` set, write ``GAIN_INIT`` near ``2A``
+and the limits near the leakage that you expect. Item 7 adapts ``L`` from the
+first symbol, while the first gain from the pilots comes after symbol 5, so
+from a gain far from ``2A``, such as the reset value, every ``L`` runs toward
+its limit and the EVM stays wrong for many subframes.
 
 Alignment loss
 ~~~~~~~~~~~~~~
@@ -281,9 +288,10 @@ Alignment loss
 When the deskew loses alignment, it pulses ``align_lost`` and stops issuing
 samples. The FFT engine drops every symbol whose readout has not begun and
 takes no input until the next start sample. A branch-symbol that the tracker
-has begun is finished and its packet is sent. After the next start, every
-count begins again at zero, so ``r = 0`` overwrites the accumulators and the
-interrupted subframe yields no EVM packet.
+has begun is finished and its packets are sent, for symbol 13 the branch's EVM
+packet as well. After the next start, every count begins again at zero, so
+``r = 0`` overwrites the accumulators, and the interrupted subframe yields no
+EVM packet for a branch whose symbol 13 the tracker had not begun.
 
 Throughput
 ~~~~~~~~~~
@@ -375,7 +383,13 @@ Reset           Effect when asserted alone
 rst_core_n      Clears the core: deskew, data path, tracker, output stream and
                 register file (configuration returns to its reset values). The
                 lane buffers' read pointers hold. The lane sides go on writing
-                until their buffers are full. APB accesses end at once with
+                until their buffers are full. An APB access in flight, or begun
+                in the three ``pclk`` cycles after ``rst_core_n`` falls, ends
+                within five ``pclk`` cycles of the fall, with its normal
+                response if the core had already answered it, otherwise with
+                ``apb_pslverr``. A read answered this way returns the value
+                from before the reset, and a register written this way returns
+                to its reset value. Later accesses end at once with
                 ``apb_pslverr``. AXI4-Stream shows ``axis_tvalid`` low.
 rst_laneN_n     Stops lane N's writes; its write pointer holds. The core drains
                 lane N's buffer, and an aligned deskew loses alignment.
