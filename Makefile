@@ -44,12 +44,13 @@ COMMON   := flow/config.tcl flow/common.tcl
 SDC      := constraints/func.sdc constraints/crossings.sdc
 SRAMS    := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT      := $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef $(KIT_DIR)/$(sram)_TT_1p8V_25C.lib)
+SIGNOFF_KIT := $(foreach sram,$(SRAMS),$(KIT_DIR)/signoff/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: all kit synth floorplan pdn place cts groute route eco finish gds views check-floorplan early clock-report gray-bus scan-sim scan-capture four-state picture signoff ci-flow clean FORCE
+.PHONY: all kit synth floorplan pdn place cts groute route eco finish gds views check-floorplan early clock-report gray-bus sram-pin-slew scan-sim scan-capture four-state picture signoff ci-flow clean FORCE
 
 all: views
 
-kit: $(KIT)
+kit: $(KIT) $(SIGNOFF_KIT)
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -81,7 +82,7 @@ $(RELEASED)/stamps/kit.hash: flow/kit.tcl flow/config.tcl FORCE | $(RELEASED)/st
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of kit changed"; fi
 $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/config.tcl))
 
-$(KIT) &: $(RELEASED)/stamps/kit.hash
+$(KIT) $(SIGNOFF_KIT) &: $(RELEASED)/stamps/kit.hash
 	tclsh flow/kit.tcl
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.hash | $(BUILD)/logs $(BUILD)/reports
@@ -194,9 +195,17 @@ gray-bus: $(CHECK_ODB) | $(BUILD)/reports
 	  GRAY_REPORT=$(BUILD)/reports/gray_bus_$(corner).rpt $(OPENROAD) scripts/gray_bus.tcl || status=1;) \
 	exit $$status
 
+# Transition at the SRAM address and mask pins at both corners, on extracted
+# parasitics only
+sram-pin-slew: $(CHECK_ODB) | $(BUILD)/reports
+	status=0; \
+	$(foreach corner,slow fast,SLEW_ODB=$(CHECK_ODB) SLEW_CORNER=$(corner) SLEW_SPEF=$(call corner_spef,$(corner)) \
+	  SLEW_REPORT=$(BUILD)/reports/sram_pin_slew_$(corner).rpt $(OPENROAD) scripts/sram_pin_slew.tcl || status=1;) \
+	exit $$status
+
 # Flow in CI: through placement and its timing repair, then the floorplan
 # checks and the early sign-off on the placed database
-ci-flow: $(BUILD)/4_place.odb
+ci-flow: $(BUILD)/4_place.odb $(SIGNOFF_KIT)
 	$(MAKE) check-floorplan
 	signoff run signoff/molasse_evm.toml --early $(BUILD)/4_place.odb --out build/signoff/ci_flow
 
@@ -403,10 +412,10 @@ RECORD       ?=
 SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff-release
-signoff-release: $(VIEW_FILES)
+signoff-release: $(VIEW_FILES) $(SIGNOFF_KIT)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(filter $(RELEASE),$(RECORD)),--record) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) gray-bus clock-report CHECK_ODB=$(BUILD)/final.odb SPEF_DIR=$(SIGNOFF_SPEF) || status=1; \
+	$(MAKE) gray-bus clock-report sram-pin-slew CHECK_ODB=$(BUILD)/final.odb SPEF_DIR=$(SIGNOFF_SPEF) || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) scan-sim SCAN_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) four-state || status=1; \

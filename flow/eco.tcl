@@ -216,11 +216,14 @@ if {$eco_pass eq "timing"} {
   read_route_parasitics
 
   # Repair slew and capacitance that the routed wires break, then the remaining
-  # setup and hold misses, then what the timing repair broke again
+  # setup and hold misses, then what the timing repair broke again. Setup
+  # repair keeps every buffer, because removing one joins the global routes
+  # of its two nets, and on the routes loaded from a routed database that
+  # stopped the router (GRT-0703, no segment at the pin position).
   repair_design_around_pin_drivers
   size_up_violators
   read_route_parasitics
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
   repair_design_around_pin_drivers
   size_up_violators
