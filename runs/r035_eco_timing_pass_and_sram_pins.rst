@@ -1,5 +1,5 @@
 r035: the ECO timing pass on release 1.1, and the SRAM pin transitions
-=====================================================================
+======================================================================
 
 This run rebuilt release 1.0 from a clean clone of commit f18a15e with
 ``make RELEASE=1.0 views THREADS=8`` on cores 0 to 7, from 04:32 to 05:44.

@@ -8,7 +8,7 @@ macros have a typical view only, so every timing figure is an estimate.
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/molasse_evm.toml --record``) and holds the figures of run r031's
 layout, against which the record check holds every later full run. The rows
-named ``molasse_evm-eco`` are release 1.1's, written by run r032 from
+named ``molasse_evm-eco`` are release 1.1's, written by run r036 from
 ``signoff/molasse_evm_eco.toml``.
 
 .. list-table::
@@ -465,3 +465,31 @@ named ``molasse_evm-eco`` are release 1.1's, written by run r032 from
      - n/a
      - same outline as r031
      - ``r032_eco_release_1v1.rst``
+   * - r035 eco pass
+     - f18a15e, 6119921
+     - release 1.0 to views from a clean clone, figures as r031; on a copy,
+       release 1.1 to views: GRT-0703 found in the ECO's buffer removal and
+       skipped; partial sign-off of 1.1 (equiv, frozen, antenna, electrical,
+       slack pass); SRAM pins 0.1075 ns at ss
+     - n/a
+     - +0.355 (1.1)
+     - 0
+     - +0.080 (1.1)
+     - n/a
+     - router 0
+     - same outline as r031
+     - ``r035_eco_timing_pass_and_sram_pins.rst``
+   * - r036 signoff
+     - 6119921
+     - one ``make signoff RECORD=1.1`` of both releases from a clean clone:
+       SIGNOFF PASS for release 1.0 (31 passed, record check passed) and
+       for release 1.1 (31 passed), every project check passed on both;
+       ``--release`` of release 1.1 SIGNOFF PASS (32 passed)
+     - 46,661 (1.1), 46,622 (1.0)
+     - +0.355 (1.1), +0.451 (1.0)
+     - 0
+     - +0.080 (1.1), +0.079 (1.0)
+     - 0
+     - 0, DRC and LVS pass
+     - 5,638,022 um2 die
+     - ``r036_signoff_both_releases.rst``
