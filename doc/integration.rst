@@ -300,7 +300,7 @@ replacing the views that carry logic:
 =================================== ==========================================
 View                                Change from release 1.0
 =================================== ==========================================
-``molasse_evm.lef``                 none, the file is the same (run r032)
+``molasse_evm.lef``                 none, the file is the same (run r036)
 ``func.sdc``, ``shift.sdc``         none
 ``crossings.sdc``                   none
 ``molasse_evm.gds``                 new cells and wires inside the block
@@ -310,9 +310,9 @@ View                                Change from release 1.0
 ``molasse_evm_<corner>.spef``       new parasitics
 ``molasse_evm_<mode>_<corner>.sdc`` the source latencies of the virtual
                                     clocks, measured on the final layout:
-                                    ``core_clk_io`` is 12 ps later at ss
-                                    (2.766 ns), 6 ps at tt and 4 ps at ff,
-                                    the others within 1 ps (run r032)
+                                    ``core_clk_io`` is 11 ps later at ss
+                                    (2.765 ns), 6 ps at tt and 3 ps at ff,
+                                    the others within 1 ps (run r036)
 =================================== ==========================================
 
 ``make RELEASE=1.1 views`` writes the views of release 1.1 into

@@ -582,8 +582,9 @@ else. A write to ``DROP_COUNT`` or ``INVALID_COUNT`` clears that counter, and
 ``ID`` reads the new release. The interface document gives the registers.
 The change is made as an ECO on release 1.0's final database, so that the
 floorplan, pins, clock trees and views that the chip has integrated stay as
-they are. Release 1.0's RTL, testbench and scripts are kept unchanged, and
-``make`` still rebuilds its database. The RTL and testbench changes are
+they are. Release 1.0's RTL and testbench are kept unchanged, and
+``make`` still rebuilds its database with release 1.0's figures. The RTL and
+testbench changes are
 patches in ``eco/counter_clear/``, which ``make RELEASE=1.1`` applies to a
 copy under ``build/eco/src``.
 
@@ -628,7 +629,8 @@ Estimate
 ~~~~~~~~
 
 The estimate below was made from the cone file, before the first ECO run.
-It sets the goals of the ECO's sign-off configuration.
+It sets the goals of the ECO's sign-off configuration. Run r036 measured
+259 cells added, 111 removed, 12 moved and 990 nets rerouted.
 
 ======================= ========== =============================================
 Figure                  Goal       Reason
@@ -666,6 +668,9 @@ other cell held, and routes the changed nets incrementally.
 because ``repair_antennas`` names a new diode by the count of diodes in the
 block. The later stages are release 1.0's: the timing and electrical ECO
 passes, which repair the antennas of the new wires, then fill, the stream and
-the views. The ECO passes keep the clock trees as they are and give their
+the views. The new cones reach across the die with size-1 cells, so the
+timing pass sizes them up and buffers them. Its setup repair removes no
+buffer, because joining two nets' routes on the routed database stopped the
+global router (GRT-0703). The ECO passes keep the clock trees as they are and give their
 cells the prefix ``eco_1v1``, since release 1.0's database already holds
 their own cells.
