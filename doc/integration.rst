@@ -137,7 +137,7 @@ Reset             Minimum length   Effect when asserted alone
                   cycles)          sets ``STATUS.underflow`` and ``STATUS.lost`` and
                                    sends an alignment-lost packet.
 ``rst_apb_n``     521 ns           Clears the APB front end. An access in progress
-                  (26 ``pclk``     ends without a response. A write that had reached
+                  (27 ``pclk``     ends without a response. A write that had reached
                   cycles)          the core completes, otherwise it is lost. A new
                                    access waits until the previous handshake has
                                    returned to idle.
